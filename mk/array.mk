@@ -87,7 +87,7 @@ $(ARRAY_BUILD)/cts/$(ARRAY).odb: $(ARRAY_BUILD)/cts/inputs.sha
 array-route: $(ARRAY_BUILD)/route/$(ARRAY).odb
 
 $(ARRAY_BUILD)/route/inputs.sha: FORCE $(ARRAY_BUILD)/cts/$(ARRAY).odb
-	$(call stamp,$(ARRAY_BUILD)/cts/inputs.sha $(ARRAY_FLOW)/settings.tcl $(ARRAY_FLOW)/route.tcl,$(PNR_VERSION) $(ARRAY_THREADS))
+	$(call stamp,$(ARRAY_BUILD)/cts/inputs.sha $(ARRAY_SDC_SHIFT) $(ARRAY_FLOW)/settings.tcl $(ARRAY_FLOW)/route.tcl,$(PNR_VERSION) $(ARRAY_THREADS))
 
 $(ARRAY_BUILD)/route/$(ARRAY).odb: $(ARRAY_BUILD)/route/inputs.sha
 	$(array_env) $(call array_layout,$(ARRAY_FLOW)/route.tcl,$(@D)/route.log)
@@ -96,7 +96,7 @@ $(ARRAY_BUILD)/route/$(ARRAY).odb: $(ARRAY_BUILD)/route/inputs.sha
 array-final: $(ARRAY_BUILD)/final/$(ARRAY).def
 
 $(ARRAY_BUILD)/final/inputs.sha: FORCE $(ARRAY_BUILD)/route/$(ARRAY).odb
-	$(call stamp,$(ARRAY_BUILD)/route/inputs.sha $(ARRAY_FLOW)/settings.tcl $(ARRAY_FLOW)/finish.tcl,$(PNR_VERSION))
+	$(call stamp,$(ARRAY_BUILD)/route/inputs.sha $(ARRAY_SDC_SHIFT) $(ARRAY_FLOW)/settings.tcl $(ARRAY_FLOW)/finish.tcl,$(PNR_VERSION))
 
 $(ARRAY_BUILD)/final/$(ARRAY).def: $(ARRAY_BUILD)/final/inputs.sha
 	$(array_env) $(call array_layout,$(ARRAY_FLOW)/finish.tcl,$(@D)/finish.log)

@@ -12,11 +12,13 @@ $(FLAT_BUILD)/lph_array.v: build/lph_array/final/lph_array.def flow/lph_array/wr
 	BUILD_DIR=build/lph_array LPH_VIEWS=$(LPH_VIEWS) ARRAY_VIEWS_DIR=$(@D) \
 	  $(call layout,flow/lph_array/write_views.tcl,$(@D)/write_views.log)
 
-# Slow and fast corners in a run each, then the verdict over both
-flat_timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+# Slow and fast corners in a run each, flat and on the blocks' views, then the verdict over both
+flat_timing: $(FLAT_INPUTS) $(LIBERTY_VIEWS) scripts/flat_timing.tcl
 	@status=0; for corner in slow fast; do \
 	  FLAT_CORNER=$$corner $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/flat_$$corner.log) \
 	    || { echo "flat timing at $$corner failed, see $(FLAT_BUILD)/flat_$$corner.log"; status=1; }; \
+	  FLAT_CORNER=$$corner FLAT_VIEW=views $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/flat_$${corner}_views.log) \
+	    || { echo "port timing on the views at $$corner failed, see $(FLAT_BUILD)/flat_$${corner}_views.log"; status=1; }; \
 	done; \
 	FLAT_CORNER=verdict $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD)/flat_verdict.log) || status=1; \
 	test -s $(FLAT_BUILD)/flat_verdict.rpt || echo "no verdict, see $(FLAT_BUILD)/flat_verdict.log"; \

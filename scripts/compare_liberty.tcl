@@ -162,6 +162,16 @@ set_propagated_clock [all_clocks]
 set_false_path -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -from [get_clocks cfg_clk] -to [get_clocks clk]
 
+# Resets
+# A view holds each reset as a setup arc to the block's clock pin, and the arc takes in the block's clock
+# insertion delay to its reset synchronisers. The SDC bounds the resets with a delay that ignores clock
+# latency, which drops that insertion delay on the layout side only (1.85 ns at slow), and it also ends
+# paths at the reset bypass muxes, which no arc describes. Both sides therefore time the resets against
+# their clocks here, latency included, which is the quantity that the arcs give.
+unset_path_exceptions -setup -from [get_ports {rst_n cfg_rst_n}]
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+set_input_delay 0.0 -clock cfg_clk [get_ports cfg_rst_n]
+
 # Figures at the array's own pins
 # A block input is judged by the required times at the array pin that drives it, a block output by the
 # arrival times at the array pins that it drives. These pins exist on both sides, and neither figure

@@ -2,6 +2,10 @@
 
 source flow/lph/settings.tcl
 set step $::env(FLAT_CORNER)
+set view flat
+if {[info exists ::env(FLAT_VIEW)]} {
+    set view $::env(FLAT_VIEW)
+}
 set out build/flat
 if {[info exists ::env(FLAT_OUT)]} {
     set out $::env(FLAT_OUT)
@@ -14,6 +18,7 @@ set hop_names {
     "u_lph1 to u_lph2"
     "u_lph2 to array east"
 }
+set port_figures {inputs_setup inputs_hold outputs_setup outputs_hold}
 
 # Open items
 # A miss listed in signoff/pending under its key is reported as open. A listed key whose check passes
@@ -29,7 +34,11 @@ if {[file exists signoff/pending]} {
     close $pending_file
 }
 
-set report [open $out/flat_$step.rpt w]
+set report_name flat_$step
+if {$view eq "views"} {
+    set report_name flat_${step}_views
+}
+set report [open $out/$report_name.rpt w]
 proc say {text} {
     puts $text
     puts $::report $text
@@ -55,18 +64,21 @@ proc check {ok text {key ""}} {
 # Each corner is timed in a run of its own, and this step judges the two together.
 if {$step eq "verdict"} {
     foreach corner {slow fast} {
-        set channel [open $out/flat_$corner.txt]
-        set figures($corner) {}
-        foreach line [split [read $channel] "\n"] {
-            if {[string trim $line] eq ""} {
-                continue
+        foreach file [list flat_$corner flat_${corner}_views] {
+            set channel [open $out/$file.txt]
+            set figures($file) {}
+            foreach line [split [read $channel] "\n"] {
+                if {[string trim $line] eq ""} {
+                    continue
+                }
+                if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+                    error "$out/$file.txt: unreadable line '$line'"
+                }
+                dict set figures($file) {*}$line
             }
-            if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
-                error "$out/flat_$corner.txt: unreadable line '$line'"
-            }
-            dict set figures($corner) {*}$line
+            close $channel
         }
-        close $channel
+        set figures($corner) $figures(flat_$corner)
     }
 
     say "Flat timing of lph_array, func mode, in ns"
@@ -86,6 +98,18 @@ if {$step eq "verdict"} {
     }
     say ""
 
+    # Same ports, flat against the blocks' views
+    say [format "%-22s %10s %12s %10s" "port slack" flat views difference]
+    foreach corner {slow fast} {
+        foreach port_figure $port_figures {
+            set flat [dict get $figures(flat_$corner) $port_figure]
+            set model [dict get $figures(flat_${corner}_views) $port_figure]
+            say [format "%-22s %10.3f %12.3f %10.3f" "$corner [string map {_ " "} $port_figure]" $flat $model \
+                [expr {$model - $flat}]]
+        }
+    }
+    say ""
+
     set setup_wns [dict get $slow setup_wns]
     set hold_wns [expr {min([dict get $slow hold_wns], [dict get $fast hold_wns])}]
     check [expr {$setup_wns >= 0}] [format "flat setup at slow: worst slack %.3f ns" $setup_wns] lph_array_flat_setup
@@ -100,7 +124,10 @@ switch $step {
     fast { set libs $fast_libs }
     default { error "FLAT_CORNER must be slow, fast or verdict, not '$step'" }
 }
-file delete $out/flat_$step.txt
+if {$view ni {flat views}} {
+    error "FLAT_VIEW must be flat or views, not '$view'"
+}
+file delete $out/$report_name.txt
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
@@ -119,33 +146,41 @@ set array_final build/lph_array/final
 if {[info exists ::env(FLAT_ARRAY)]} {
     set array_final $::env(FLAT_ARRAY)
 }
-read_verilog $block_final/lph.v
-read_verilog $out/lph_array.v
-link_design -hier lph_array
-read_spef $array_final/lph_array.spef
-foreach block {u_lph0 u_lph1 u_lph2} {
-    read_spef -path $block $block_final/lph.spef
+
+# The views run reads the blocks as the array's sign-off does, as cells of their Liberty views.
+set views $build/views
+if {[info exists ::env(LIBERTY_VIEWS)]} {
+    set views $::env(LIBERTY_VIEWS)
+}
+if {$view eq "views"} {
+    read_lef $views/lph.lef
+    read_liberty $views/lph_$step.lib
+    read_verilog $out/lph_array.v
+    link_design lph_array
+    read_spef $array_final/lph_array.spef
+} else {
+    read_verilog $block_final/lph.v
+    read_verilog $out/lph_array.v
+    link_design -hier lph_array
+    read_spef $array_final/lph_array.spef
+    foreach block {u_lph0 u_lph1 u_lph2} {
+        read_spef -path $block $block_final/lph.spef
+    }
 }
 
 # Constraints
+# The array's sign-off sees the blocks as macros, so at_mean_arrival finds no register of the array's own
+# and its port budgets count from the clk port. Read flat with the tree marked as built, it would find the
+# blocks' registers and count from their mean arrival instead (2.6 ns later at slow). The SDC is therefore
+# read with the tree not marked as built, which keeps the budgets at the clk port, and the clocks are
+# propagated after it.
 set sdc constraints/lph_array_func.sdc
 if {[info exists ::env(FLAT_SDC)]} {
     set sdc $::env(FLAT_SDC)
 }
-set ::clock_tree_built 1
+set ::clock_tree_built 0
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-
-# Crossings inside the blocks
-# The array's constraints leave the crossings between clk and cfg_clk to the blocks' timing views. Read
-# flat, they are the blocks' own paths again, so they get the block's bounds: one period of the
-# destination clock, and no hold check.
-set clk_period [get_property [get_clocks clk] period]
-set cfg_period [get_property [get_clocks cfg_clk] period]
-set_max_delay -ignore_clock_latency $cfg_period -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay -ignore_clock_latency $clk_period -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 
 # Parasitics coverage
 # A driver without parasitics is allowed only where its net has no load (unused flop outputs).
@@ -168,6 +203,43 @@ foreach line [split $annotation "\n"] {
 }
 check [expr {$bare_drivers == 0}] "parasitics on every loaded driver ($bare_drivers without)"
 
+# Figures for the verdict
+# A run with a failed check leaves no figures, so the verdict cannot pass on it.
+proc write_figures {figures} {
+    dict for {name value} $figures {
+        say [format "%-14s %10.3f" $name $value]
+    }
+    close $::report
+    if {$::failures} {
+        exit 1
+    }
+    set channel [open $::out/$::report_name.txt w]
+    dict for {name value} $figures {
+        puts $channel "$name $value"
+    }
+    close $channel
+}
+
+# Port slack
+# The worst path from the array's inputs and to its outputs, on each side. The views run gives the same
+# figures as the array's sign-off sees them.
+set figures {}
+set port_selections [list [list -from [all_inputs -no_clocks]] [list -to [all_outputs]]]
+foreach ports {inputs outputs} selection $port_selections {
+    foreach side {setup hold} {
+        set delay [expr {$side eq "setup" ? "max" : "min"}]
+        set ends [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+        if {![llength $ends]} {
+            error "no $side path at the $ports"
+        }
+        dict set figures ${ports}_$side [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+    }
+}
+if {$view eq "views"} {
+    write_figures $figures
+    exit
+}
+
 # Worst slack and total
 proc figure {command} {
     with_output_to_variable text $command
@@ -177,7 +249,6 @@ proc figure {command} {
     return $value
 }
 
-set figures {}
 if {$step eq "slow"} {
     dict set figures setup_wns [figure {report_worst_slack -max -digits 3}]
     dict set figures setup_tns [figure {report_tns -max -digits 3}]
@@ -216,16 +287,4 @@ if {$step eq "slow"} {
 report_checks -path_delay min -group_path_count 20 -format end -digits 3 > $out/flat_${step}_hold_end.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock -digits 3 > $out/flat_${step}_hold.rpt
 
-# Figures for the verdict
-dict for {name value} $figures {
-    say [format "%-12s %10.3f" $name $value]
-}
-close $report
-if {$failures} {
-    exit 1
-}
-set channel [open $out/flat_$step.txt w]
-dict for {name value} $figures {
-    puts $channel "$name $value"
-}
-close $channel
+write_figures $figures

@@ -29,21 +29,29 @@ write_def $out/$design.def
 set physical_only [get_lib_cells -quiet {sg13g2_fill_* sg13g2_antennanp}]
 write_verilog -remove_cells $physical_only $out/$design.v
 
-# Timing on extracted wires
+# Timing on extracted wires, both modes
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc -mode func $func_sdc
 set_propagated_clock [all_clocks]
+read_sdc -mode shift $shift_sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
 write_spef $out/$design.spef
-read_spef -corner slow $out/$design.spef
-read_spef -corner fast $out/$design.spef
-report_worst_slack -max -digits 3
+read_spef $out/$design.spef
+foreach scene {slow fast shift_slow shift_fast} {
+    puts [format "%-10s setup %.3f ns, hold %.3f ns" $scene [worst_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene]]
+}
 report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -corner slow -group_path_count 10 -format end > $out/setup_end.rpt
-report_checks -path_delay min -corner fast -group_path_count 10 -format end > $out/hold_end.rpt
-report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew capacitance fanout} > $out/setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $out/setup_end.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end > $out/hold_end.rpt
+report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew capacitance fanout} > $out/setup.rpt
+report_checks -path_delay min -scenes {shift_slow shift_fast} -group_path_count 10 -format end > $out/shift_hold_end.rpt
 foreach corner {slow fast} {
     report_clock_latency -corner $corner -digits 3 > $out/latency_$corner.rpt
 }

@@ -15,9 +15,21 @@ foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
 read_db $build/cts/$design.odb
+
+# Both modes
+# The cfg_clk scan inputs are crossings without a hold check in functional mode, and only the shift
+# constraints give them one. Hold repair therefore sees the shift scenes beside the functional ones, and
+# pads each input for whichever mode needs more without spending functional setup.
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc -mode func $func_sdc
 set_propagated_clock [all_clocks]
+read_sdc -mode shift $shift_sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+set_mode func
+set scenes {slow fast shift_slow shift_fast}
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layers {Metal5 Metal4}
@@ -44,6 +56,10 @@ for {set round 0} {$round < 4 && $hold_slack < $hold_margin} {incr round} {
     if {$hold_slack <= $previous + 0.01} {
         break
     }
+}
+foreach scene $scenes {
+    puts [format "%-10s after hold repair: setup %.3f ns, hold %.3f ns" $scene \
+        [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
 }
 detailed_placement
 

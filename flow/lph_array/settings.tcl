@@ -11,6 +11,7 @@ set block_lef $views/lph.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $views/lph_slow.lib]
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $views/lph_fast.lib]
 set func_sdc constraints/lph_array_func.sdc
+set shift_sdc constraints/lph_array_shift.sdc
 set dont_use {
     sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold
     sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
