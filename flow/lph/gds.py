@@ -69,6 +69,10 @@ for layer_index in layout.layer_indexes():
     if info.layer < 0:
         layout.delete_layer(layer_index)
 
-layout.write(gds_file)
+# Without time stamps the same layout always gives the same file, so a rebuilt block keeps the
+# checksum under which it was signed off.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"wrote {gds_file}: {top.bbox().width() * layout.dbu:.2f} x {top.bbox().height() * layout.dbu:.2f} um, "
       f"{len(abstracts)} cell layouts merged")

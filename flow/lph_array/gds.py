@@ -73,5 +73,9 @@ missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
     sys.exit("cells without a layout: " + ", ".join(sorted(missing)[:10]))
 
-layout.write(gds_file)
+# Without time stamps the same layout always gives the same file, so a rebuilt block keeps the
+# checksum under which it was signed off.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
 print(f"wrote {gds_file}: {sum(1 for _ in layout.each_cell())} cells")
