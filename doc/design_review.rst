@@ -131,3 +131,34 @@ names the testbench run (bench top and ``+test`` value) or the flow run that cov
      - ``COEF`` and ``COEF_FILL`` accesses wait for a running fill to end before they are performed
        and acknowledged.
      - ``lph_tb`` ``coef_stream``
+
+Findings from the layout
+========================
+
+Two more findings came from the layout runs rather than from the plan. Each is recorded in runs/.
+
+.. list-table:: Findings from the layout
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - At 62% the measured cell area gives a core 3,082 µm wide, which cannot hold the ``LUM`` row of
+       four (3,138 µm). With one SRAM turned the arrangement fits, but global routing overflowed on
+       a fifth of the die.
+     - High
+     - The outline stays at the smallest 2:1 die that holds the planned arrangement, 52.6%
+       utilization, and the target is listed as missed.
+     - ``runs/outline_62.rst``, CI floorplan check
+   * - L2
+     - The array has no registers, so its port budgets count from its ``clk`` port, and the macro's
+       2.1 ns of insertion delay fell on the outputs. The first routed array missed them by 1.03 ns.
+     - High
+     - Open. Flat timing now counts from the array's ``clk`` port as the sign-off does. Closing the
+       block's outputs 1.3 ns from their registers cost the lane paths their slack, so the block
+       keeps its budgets and the miss is listed.
+     - ``runs/array_outputs.rst``, array sign-off, ``make flat_timing``

@@ -127,11 +127,14 @@ The register port was not tightened, because its paths inside the macro are far 
 19.74 ns they may use, so the top's buffer comes out of the macro's slack. In ``shift`` every port has
 10 ns each way.
 
-These budgets count from the mean clock arrival at the macros' registers, which is how the chip's tree
-will see them. The array top on its own has no registers, so its port timing counts from its clock
-port, and the macro's insertion delay (2.1 ns at slow) then falls on the outputs. The first routed
-array missed its output budgets by up to 0.98 ns that way, while the flat timing of the same layout
-counts from the mean arrival and shows a different picture (see the array records under runs/).
+The macro's budgets count from the mean clock arrival at its registers. The array top has no registers
+of its own, so its sign-off counts its port budgets from its ``clk`` port, and the macro's insertion
+delay (2.1 ns at slow) and the array's trunk (0.84 ns) then fall on the outputs. The routed array misses
+its output budgets by up to 1.03 ns that way (runs/array_outputs.rst). The project's flat timing of the
+array counts from the ``clk`` port too, and agrees with the timing on the macros' views within 1 ps
+(runs/array_second.rst). A chip that balances its tree to the registers inside the macros, and so feeds
+the array's ``clk`` port early by the array's insertion delay, sees the outputs with 2.6 ns more room,
+but the inputs' hold padding then costs as much setup.
 
 
 Reset sequencing
@@ -160,6 +163,10 @@ values and so clears ``ENABLE`` after the open line, after which steps 4 and 5 a
 The chain outputs are 0 while the core is in reset. An instance's ``INFO.INDEX`` is valid once the
 instances to its west are out of reset, one ``clk`` cycle a hop. In ``test_mode`` the reset pins act on
 the flops directly.
+
+The Liberty views hold each reset as a setup arc to the macro's clock pin, and the arc includes the
+insertion delay to the reset synchronisers (1.85 ns at slow). A reset bound that ignores clock latency
+therefore counts that delay as margin when it is timed on the views.
 
 
 Hand-off views

@@ -166,6 +166,30 @@ Still open
 
 The outputs miss at slow by 1.034 ns in the sign-off and by 0.953 ns flat, for the reason given in the
 first record. The worst output leaves its block 4.65 ns after the block's ``clk`` pin, so it would miss
-even with no trunk at all, and no array tree can close it. The whole sign-off run, the array's testbench, the four-state check and the stricter antenna
-deck were not run in this round. The layout picture in ``runs/`` was not redrawn, because only four
-delay cells changed.
+even with no trunk at all, and no array tree can close it. The whole sign-off run, the four-state
+check and the stricter antenna deck were not run in this round.
+
+Strip supply and crossings
+--------------------------
+
+With the rebuilt block (same DEF as the signed-off one) the array then had signoff's groups other than
+``drc``, ``lvs``, ``levels``, ``coverage``, ``mutants`` and ``record`` run on it. Three failed::
+
+    ERROR size   the configuration has no cells
+    FAIL  crossings  18 crossings with no [[crossing]] entry (func), 12 (shift)
+    FAIL  ir     drop/VSS: 51.818 % (at most 1), 622 mV at hold3655 (6.685, 60.267)
+
+Every cell with the IR miss sat in the strip's top row. The strip's TopMetal1 straps stop 3.15 µm short
+of the blocks, so the Metal1 rail along the top edge of the strip met the grid through a single via
+stack in the side margin (130 stacks on every other VSS rail). Moving the blocks 2 µm higher did not
+change where the straps end, so the top row is now kept free of cells by a placement blockage. The
+configuration gives the array a plan of three blocks' cells, and lists the crossings at the blocks'
+pins (resets, the chain index, the ``cfg_clk`` scan inputs and outputs) with their reasons, since the
+blocks' own synchronisers are checked at the block's level.
+
+After the change, ``--only ir,grid,placement,routing,antenna`` passed with 0.062% of drop. That run
+had no sign-off of the block beside it, so the blocks' own current (83.2 mW each in the block's run)
+was not drawn through the top grid, and the figure covers the strip's cells only. ``--only
+slack,clocks,electrical,sdc,constrained,exceptions,crossings,size`` passed every group except the
+listed output miss (-1.033 ns, 96 of 560 output ends), with hold +0.054 ns. ``drc``, ``lvs`` and a
+whole run of the array were not run.

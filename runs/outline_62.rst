@@ -45,7 +45,7 @@ The global router's verdict on the first two, with the routed block's placement 
     attempt 2  21% of the die asks for more than detailed routing can fill, up to 322% near
                (2030.4, 777.6) um. With 47331 tracks over 115% and 18635 gcell edges short of free
                tracks (2.4 tracks a crowded gcell), it is unlikely to close
-    52.7%      8% of the die asks for more than detailed routing can fill, up to 131% near
+    52.6%      8% of the die asks for more than detailed routing can fill, up to 131% near
                (921.6, 748.8) um. With 2734 tracks over 115% and 0 gcell edges short of free tracks
 
 .. list-table::
@@ -67,7 +67,7 @@ The global router's verdict on the first two, with the routed block's placement 
      - -2.294
      - -42.3
      - 21%, 18,635 edges short
-   * - 52.7% outline, same netlist
+   * - 52.6% outline, same netlist
      - -0.749
      - -0.862
      - -10.2
@@ -87,5 +87,5 @@ vertical tracks for them, whichever SRAM is turned.
 Decision
 --------
 
-The block keeps 3,230 × 1,615 µm, the smallest 2:1 die that holds the planned arrangement, at 52.7%
+The block keeps 3,230 × 1,615 µm, the smallest 2:1 die that holds the planned arrangement, at 52.6%
 starting utilization. The target stays listed as missed in signoff/pending with these figures.

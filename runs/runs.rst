@@ -97,6 +97,30 @@ the placed design after repair, SRAMs excluded.
      -
      - 0
      - 1,431,059
+   * - 62% outline, one SRAM turned, gaps free (``outline_62``)
+     - global route
+     - -2.399
+     - -93.7
+     - 
+     - 22%
+     -
+     -
+   * - 62% outline, one SRAM turned, gaps at half density (``outline_62``)
+     - global route
+     - -2.294
+     - -42.3
+     - 
+     - 21%
+     -
+     -
+   * - Outputs closed 1.3 ns from their registers, best ECO (``array_outputs``)
+     - sign-off slack
+     - -0.007
+     -
+     - +0.077 (fast)
+     -
+     -
+     -
 
 lph_array
 ---------
@@ -148,3 +172,11 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - 0
      - 0
      - 55,002
+   * - Hold repaired in both modes (``array_second``)
+     - sign-off slack
+     - -1.034
+     - 
+     - +0.058
+     - 0
+     - 0
+     -

@@ -1,6 +1,10 @@
 include = "signoff/lph_array.limits.toml"
 design = "designs/lph_array.json"
 
+# The specification's limits give the block's plan only. The array holds three blocks and a strip of
+# port buffers, so its plan is three times the block's.
+cells = 630000
+
 [files]
 synth = "build/lph_array/synth/lph_array.v"
 def = "build/lph_array/final/lph_array.def"
@@ -15,6 +19,11 @@ lef = "build/lph/views/lph.lef"
 gds = "build/lph/final/lph.gds"
 lib = { slow = "build/lph/views/lph_slow.lib", typical = "build/lph/views/lph_typ.lib", fast = "build/lph/views/lph_fast.lib" }
 
+# The kit's extra rules run on one core, and a release leaves them out above 10,000 cells. The array
+# holds three blocks of about 96,000 cells each.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lph_array_func.sdc"]
@@ -22,3 +31,26 @@ sdc = ["constraints/lph_array_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lph_array_shift.sdc"]
+
+# Crossings at the blocks' pins
+# The blocks are macros here, so their synchronisers are checked at the block's own level.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+reason = "both resets go straight to the blocks' reset pins, and each block releases them through its own reset synchronisers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lph0.chain_e_index", "u_lph1.chain_e_index"]
+reason = "the instance index settles one cycle a hop after reset and then stays, and each block reads it into cfg_clk through a synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in[8], [17] and [26] feed the cfg_clk scan chains, which read them in scan shift only, while the functional constraints time every scan input against clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lph0.scan_out[8]", "u_lph1.scan_out[8]", "u_lph2.scan_out[8]"]
+reason = "the last flop of each block's cfg_clk scan chain drives scan_out, which carries data in scan shift only"

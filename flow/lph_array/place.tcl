@@ -28,6 +28,17 @@ foreach name {scan_en test_mode} {
         -buffer_name ${name}_input -net_name ${name}_buffered
 }
 
+# Top row
+# The strip's TopMetal1 straps stop a spacing short of the blocks, so the Metal1 rail along the strip's
+# top edge reaches the grid only at the side margins. Cells there lost half the supply (52% drop on VSS),
+# so the top row stays empty.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set top_row_y [expr {[$core yMin] + round(($strip_rows - 1) * $row_height * $dbu)}]
+set blockage [odb::dbBlockage_create $block [$core xMin] $top_row_y [$core xMax] \
+    [expr {$top_row_y + round($row_height * $dbu)}]]
+
 # Placement
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
