@@ -81,3 +81,19 @@ A fourth whole run on the same layout, without ``--record``, compared the figure
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS lph: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Rebuilt block
+-------------
+
+The block was rebuilt from the committed sources after the output trial of runs/array_outputs.rst,
+and gave the same DEF. Only the GDS checksum changed, because of the file's time stamps, and the array's
+level check compares that checksum, so the GDS is now written without them. A fifth whole run on the
+rebuilt block, at commit 62a7c71, took 16 minutes on eight threads::
+
+    PASS  slack        39 of 39 items passed, 300 s
+    PASS  gatesim      20 of 20 items passed, 529 s
+    PASS  mutants      2 of 2 items passed, 905 s
+    PASS  lvs          10 of 10 items passed, 912 s
+    PASS  drc          3 of 3 items passed, 947 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lph: 30 passed; not applicable: frozen, rebuilt, levels, faults
