@@ -18,3 +18,8 @@ layout = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1
 # Clock tree options of the router that OpenROAD's command lacks: a bound on skew, without which the tree
 # builder spends skew on slack.
 export PNR_CTS_OPTIONS := -max_skew 0.2
+
+# Repair options of the router that OpenROAD's set_opt_config lacks. Its timing repair otherwise rebuilds
+# the inverters of a signal broadcast to all lanes into one chain that runs from lane to lane (4.2 ns from
+# a line tag to lane 2), so logic is kept as synthesis wrote it and only sized and buffered.
+export PNR_REPAIR_OPTIONS := -keep_logic 1
