@@ -81,7 +81,7 @@ $(BUILD)/pdn/$(DESIGN).odb: $(BUILD)/pdn/inputs.sha
 place: $(BUILD)/place/$(DESIGN).odb picture
 
 $(BUILD)/place/inputs.sha: FORCE $(BUILD)/pdn/$(DESIGN).odb
-	$(call stamp,$(BUILD)/pdn/inputs.sha $(SDC_FUNC) $(FLOW)/settings.tcl $(FLOW)/place.tcl,$(PNR_VERSION) $(THREADS))
+	$(call stamp,$(BUILD)/pdn/inputs.sha $(SDC_FUNC) $(FLOW)/settings.tcl $(FLOW)/place.tcl,$(PNR_VERSION) $(PNR_REPAIR_OPTIONS) $(THREADS))
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha
 	$(call layout,$(FLOW)/place.tcl,$(@D)/place.log)
@@ -103,7 +103,7 @@ check_floorplan: $(BUILD)/place/$(DESIGN).odb
 cts: $(BUILD)/cts/$(DESIGN).odb
 
 $(BUILD)/cts/inputs.sha: FORCE $(BUILD)/place/$(DESIGN).odb
-	$(call stamp,$(BUILD)/place/inputs.sha $(SDC_FUNC) $(FLOW)/settings.tcl $(FLOW)/cts.tcl,$(PNR_VERSION) $(PNR_CTS_OPTIONS) $(THREADS))
+	$(call stamp,$(BUILD)/place/inputs.sha $(SDC_FUNC) $(FLOW)/settings.tcl $(FLOW)/cts.tcl,$(PNR_VERSION) $(PNR_CTS_OPTIONS) $(PNR_REPAIR_OPTIONS) $(THREADS))
 
 $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 	$(call layout,$(FLOW)/cts.tcl,$(@D)/cts.log)
@@ -112,7 +112,7 @@ $(BUILD)/cts/$(DESIGN).odb: $(BUILD)/cts/inputs.sha
 route: $(BUILD)/route/$(DESIGN).odb
 
 $(BUILD)/route/inputs.sha: FORCE $(BUILD)/cts/$(DESIGN).odb
-	$(call stamp,$(BUILD)/cts/inputs.sha $(FLOW)/settings.tcl $(FLOW)/route.tcl,$(PNR_VERSION) $(THREADS))
+	$(call stamp,$(BUILD)/cts/inputs.sha $(FLOW)/settings.tcl $(FLOW)/route.tcl,$(PNR_VERSION) $(PNR_REPAIR_OPTIONS) $(THREADS))
 
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	$(call layout,$(FLOW)/route.tcl,$(@D)/route.log)
@@ -121,7 +121,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: FORCE $(BUILD)/route/$(DESIGN).odb
-	$(call stamp,$(BUILD)/route/inputs.sha $(FLOW)/settings.tcl $(FLOW)/eco.tcl,$(PNR_VERSION) $(THREADS))
+	$(call stamp,$(BUILD)/route/inputs.sha $(FLOW)/settings.tcl $(FLOW)/eco.tcl,$(PNR_VERSION) $(PNR_REPAIR_OPTIONS) $(THREADS))
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
 	$(call layout,$(FLOW)/eco.tcl,$(@D)/eco.log)

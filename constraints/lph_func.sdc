@@ -35,7 +35,11 @@ set spine_inputs [get_ports {pix_valid pix_sol pix_data[*] code_ready}]
 set spine_outputs [get_ports {pix_ready code_valid code_sol code_data[*] code_block[*] code_slot[*]}]
 set_input_delay {*}$outside -max 3.75 $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
-set_output_delay {*}$outside -max 4.15 $spine_outputs
+# The array top has no registers, so its port budgets count from its clock port, and this block's
+# insertion delay (2.05 ns at slow) and the array's trunk (0.84 ns) come before every output there. The
+# outputs must therefore reach their pins 1.3 ns after their registers' clock, which this budget asks,
+# well beyond the specification's 3.9 ns.
+set_output_delay {*}$outside -max 7.2 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
 # Chain to the abutted neighbours
@@ -43,7 +47,8 @@ set chain_inputs [get_ports chain_w_*]
 set chain_outputs [get_ports chain_e_*]
 set_input_delay {*}$outside -max 4.5 $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
-set_output_delay {*}$outside -max 4.5 $chain_outputs
+# The last block's chain outputs are the array's, with 3.1 ns outside, hence 6.4 ns here.
+set_output_delay {*}$outside -max 6.4 $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 
 # Scan pins on the spine
@@ -51,7 +56,7 @@ set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$outside -max 3.75 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 4.15 $scan_outputs
+set_output_delay {*}$outside -max 7.2 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs
 
 # Register port

@@ -158,7 +158,7 @@ Two more findings came from the layout runs rather than from the plan. Each is r
      - The array has no registers, so its port budgets count from its ``clk`` port, and the macro's
        2.1 ns of insertion delay fell on the outputs. The first routed array missed them by 1.03 ns.
      - High
-     - Open. Flat timing now counts from the array's ``clk`` port as the sign-off does. Closing the
-       block's outputs 1.3 ns from their registers cost the lane paths their slack, so the block
-       keeps its budgets and the miss is listed.
+     - Block outputs closed 1.31 ns from their registers (7.2 ns outside, 6.4 ns on the chain), scan
+       chains ending at the flop nearest their ``scan_out`` pin, the router's repair kept from
+       rebuilding broadcast logic, flat timing counted from the array's ``clk`` port.
      - ``runs/array_outputs.rst``, array sign-off, ``make flat_timing``

@@ -82,17 +82,23 @@ at most 3.0 ns and a skew within 0.6 ns at every corner. The Liberty views carry
 port timing.
 
 The chain decides how closely the chip's tree must match the three ``clk`` pins. A hop from one
-instance's chain register to the next uses at most 4.01 ns in each macro, 8.02 ns in all, against
-8.51 ns of usable cycle. The remaining 0.49 ns must cover the difference between the two instances'
-clock arrivals, including the derate on both macro trees. At 5% of up to 3.0 ns that derate alone can
-take 0.3 ns, so the chip should feed neighbouring ``clk`` pins within about 0.2 ns of each other.
+instance's chain register to the next uses at most 2.11 ns in the sending macro and 4.01 ns in the
+receiving one, 6.12 ns in all, against 8.51 ns of usable cycle. The remaining 2.39 ns covers the
+difference between the two instances' clock arrivals, including the derate on both macro trees. Hold
+on the hop has a smaller reserve (0.56 ns at fast in the routed array), so the chip should still feed
+neighbouring ``clk`` pins within about 0.2 ns of each other.
 
 
 Port budgets at the array top
 =============================
 
-The specification's limits apply at the array's ports. Every top-level port passes a buffer in the
-south strip before it reaches a macro, and the macro was closed with a margin for it.
+The specification's limits apply at the array's ports. The macro's own budgets count from the mean
+clock arrival at its registers, but the array top has no registers, so its sign-off counts its port
+budgets from its ``clk`` port. The macro's insertion delay (2.05 ns at slow) and the array's clock trunk
+(0.84 ns) then come before every output, and the macro's outputs are closed against a budget that leaves
+them 1.31 ns from their registers' clock to the pin. Inputs are the other way round. The late clock
+inside the macro gives their setup room and takes it from their hold, so the array pads its inputs with
+delay cells.
 
 .. list-table:: Budgets seen from the top, ``func`` at the slow corner
    :header-rows: 1
@@ -100,41 +106,37 @@ south strip before it reaches a macro, and the macro was closed with a margin fo
 
    * - Path
      - At the array's ports (ns)
-     - At the macro's pins (ns)
-     - Left for the top (ns)
+     - Outside the macro's pins (ns)
+     - Inside the macro (ns)
    * - Pixel and code inputs
      - 3.5
      - 3.75
-     - 0.25
-   * - Pixel and code outputs
+     - 4.76
+   * - Pixel, code and scan outputs
      - 3.9
-     - 4.15
-     - 0.25
-   * - Chain in at the west edge, out at the east edge
+     - 7.2
+     - 1.31
+   * - Chain in at the west edge
      - 3.1
      - 4.5
-     - 1.4
-   * - Chain between two instances
-     - One cycle, 8.51
-     - 4.01 each side
-     - 0.49 for clock arrival
+     - 4.01
+   * - Chain out at the east edge
+     - 3.1
+     - 6.4
+     - 2.11
    * - Register port, ``cfg_clk``
      - 20
      - 20
-     - Inside the macro's slack
+     - 19.74
 
 The register port was not tightened, because its paths inside the macro are far shorter than the
-19.74 ns they may use, so the top's buffer comes out of the macro's slack. In ``shift`` every port has
-10 ns each way.
+19.74 ns they may use. In ``shift`` every port has 10 ns each way. The scan chains end on the flop
+nearest their ``scan_out`` pin, since ``scan_out`` is timed in ``func`` too.
 
-The macro's budgets count from the mean clock arrival at its registers. The array top has no registers
-of its own, so its sign-off counts its port budgets from its ``clk`` port, and the macro's insertion
-delay (2.1 ns at slow) and the array's trunk (0.84 ns) then fall on the outputs. The routed array misses
-its output budgets by up to 1.03 ns that way (runs/array_outputs.rst). The project's flat timing of the
-array counts from the ``clk`` port too, and agrees with the timing on the macros' views within 1 ps
-(runs/array_second.rst). A chip that balances its tree to the registers inside the macros, and so feeds
-the array's ``clk`` port early by the array's insertion delay, sees the outputs with 2.6 ns more room,
-but the inputs' hold padding then costs as much setup.
+The project's flat timing of the array counts from the array's ``clk`` port as well, and agrees with the
+timing on the macros' views within 2 ps (runs/array_second.rst). A chip that balances its tree to the
+registers inside the macros, and so feeds the array's ``clk`` port early by the array's insertion
+delay, sees the outputs with 2.6 ns more room, while the inputs' hold padding then costs as much setup.
 
 
 Reset sequencing

@@ -57,14 +57,53 @@ extraction, and the ECO did not bring them to sign-off. Each variant below was t
      - extraction stopped (RCX-0577)
 
 The worst paths start at a heavily loaded register (``lum_3[4]``, 197 fF, 0.80 ns from clock to output)
-or run through a chain of inverters that hops across five lanes (``tag_usage``, 3.2 ns from the
-register to lane 3). Both come from the placement, which changed once the outputs became the critical
-ends, and the ECO's repair would buffer neither without also breaking the routing.
+or run through a chain of inverters that hops across the lanes (``tag_usage``, 3.2 ns from the register
+to lane 3; ``tag_exposure``, 4.2 ns through nine lanes' inverters to lane 2). The chains are the
+router's timing repair at work: it rebuilds the inverters that each lane puts on a broadcast tag into
+one string that runs from lane to lane, and the flow's extraction reads those long nets up to 0.27 ns
+faster than sign-off. The ECO's repair would buffer neither without breaking the routing.
+
+Fix
+---
+
+Three changes went in together, on top of the output budgets and chain ends above:
+
+* The router's repair keeps the logic as synthesis wrote it and only sizes and buffers (an option of
+  the router, set in the tools' make include). The broadcast tags then reach the lanes through buffer
+  trees.
+* The repair after the clock tree takes a 0.3 ns margin on the paths between registers, where cells
+  can still move, instead of leaving all margin to the ECO.
+* The outputs, which stand at their budget and cannot take a margin, are left out of the margin rounds
+  of the tree stage and of the ECO, and are repaired to their budget on their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Run
+     - Flow WNS (ns)
+     - Sign-off WNS (ns)
+     - Array output slack (ns)
+   * - Committed block, 4.15 ns outputs
+     - +0.735
+     - +0.485
+     - -1.033
+   * - 7.2 ns outputs, tree margin 0.3 ns
+     - +0.159 (outputs), +0.18 (registers)
+     - -0.094
+     - not run
+   * - As above, logic kept as synthesized
+     - +0.221 (outputs), +0.36 (registers)
+     - +0.332
+     - +0.576
+
+With the last build the array's sign-off slack passed at every mode and corner (setup +0.576 ns,
+hold +0.062 ns), flat timing gave +0.568 ns setup and +0.080 ns hold, and the Liberty check stayed
+within 30.3 ps. The block kept its clock targets (insertion 2.12 ns, skew 0.41 ns at slow, SRAM lead
+0.106 to 0.120 ns at fast).
 
 Decision
 --------
 
-The block went back to the committed constraints and scan stitching, which rebuild the signed-off
-layout. The array's output miss stays listed in signoff/pending. Closing it needs the block's outputs
-and its register paths closed together from placement on, or an array that feeds its ``clk`` port
-early by its insertion delay, as a chip that balances its tree to the blocks' registers would.
+The block is built this way from here on, and the two pending rows of the array's output timing were
+removed.

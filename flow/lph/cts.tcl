@@ -142,8 +142,13 @@ report_tns -max -digits 3
 report_worst_slack -min -digits 3
 
 # Repair at slow and fast
-# Hold is repaired with a margin because the SRAM data and address inputs need about 0.1 ns beyond their
-# Liberty hold at sign-off.
+# The outputs are one register and a buffer from their pins and cannot take the margin, so they are left
+# out of the first round and repaired to their budget in the second. Hold is repaired with a margin
+# because the SRAM data and address inputs need about 0.1 ns beyond their Liberty hold at sign-off.
+set_opt_config {*}$::env(PNR_REPAIR_OPTIONS)
+set_false_path -setup -to [all_outputs]
+repair_timing -setup -setup_margin $cts_setup_margin -skip_last_gasp
+unset_path_exceptions -setup -to [all_outputs]
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -70,6 +70,7 @@ foreach {row_y boxes} $sram_rows {
 }
 
 # First global placement
+set_opt_config {*}$::env(PNR_REPAIR_OPTIONS)
 global_placement -density $place_density
 
 # Clock domain of each scan flop
@@ -182,6 +183,30 @@ proc serpentine {units} {
     lmap entry [lsort -real -index 1 [lsort -integer -index 0 $keyed]] { lindex $entry 2 }
 }
 
+# Chain ends
+# Each chain ends on the single flop nearest its scan_out pin, because scan_out is timed in functional
+# mode too and the spine pins are all at the east end of the south edge.
+set chain_ends {}
+for {set index 0} {$index <= $scan_clk_chains} {incr index} {
+    set domain [expr {$index == $scan_cfg_chain ? "cfg_clk" : "clk"}]
+    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    set position 0
+    foreach unit [dict get $units $domain] {
+        lassign $unit x y members
+        set distance [expr {abs($x * $dbu - $pin_x) + abs($y * $dbu - $pin_y)}]
+        if {[llength $members] == 1 && ($best eq "" || $distance < $best_distance)} {
+            set best $position
+            set best_distance $distance
+        }
+        incr position
+    }
+    dict set chain_ends $index [lindex [dict get $units $domain] $best]
+    dict set units $domain [lreplace [dict get $units $domain] $best $best]
+    puts [format "chain %d ends %.0f um from its scan_out pin" $index [expr {$best_distance / double($dbu)}]]
+}
+
 # The clk flops fall into vertical strips of equal flop count, one chain each, west to east.
 set clk_units [lsort -real -index 0 [dict get $units clk]]
 set clk_flops 0
@@ -206,6 +231,9 @@ if {[llength $chains] != $scan_clk_chains} {
     error "made [llength $chains] clk chains instead of $scan_clk_chains"
 }
 lappend chains [serpentine [dict get $units cfg_clk]]
+for {set index 0} {$index < [llength $chains]} {incr index} {
+    lset chains $index [concat [lindex $chains $index] [list [dict get $chain_ends $index]]]
+}
 
 # Removes a net that nothing reads any more, with its driver and whatever only fed that driver.
 proc remove_unloaded {net} {

@@ -36,6 +36,7 @@ report_worst_slack -min -digits 3
 
 # Repair on global routes
 # The estimate from the routes is pessimistic for long nets, so only failing ends are repaired here.
+set_opt_config {*}$::env(PNR_REPAIR_OPTIONS)
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

@@ -102,7 +102,10 @@ set sram_branch_half sg13g2_buf_16
 set sram_branch_leaf sg13g2_buf_8
 
 # Timing repair after the tree
+# Setup is repaired with a margin on the paths between registers, because the flow's extraction reads long
+# broadcast nets up to 0.27 ns faster than sign-off does.
 set hold_margin 0.1
+set cts_setup_margin 0.3
 
 # Routing
 set antenna_cell sg13g2_antennanp
