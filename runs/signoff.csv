@@ -1,17 +1,17 @@
 name,figure,value
 lph,bench_latency_cycles,14
 lph,bench_line_cycles,1035
-lph,cell_area_um2,1.43106e+06
+lph,cell_area_um2,1.4341e+06
 lph,core_area_um2,3.9544e+06
 lph,die_area_um2,5.21645e+06
 lph,die_aspect,2
 lph,excepted_endpoints,1438
 lph,exceptions,16
-lph,hold_slack_ns,0.069483
+lph,hold_slack_ns,0.086617
 lph,max_delays_ns,98.771
 lph,period_ns,8.771
-lph,power_mw,83.1905
-lph,setup_slack_ns,0.485162
-lph,synth_cells,80842
+lph,power_mw,83.8397
+lph,setup_slack_ns,0.331875
+lph,synth_cells,80860
 lph,timed_endpoints,39210
-lph,wire_length_um,7.53162e+06
+lph,wire_length_um,7.7138e+06

@@ -97,3 +97,47 @@ rebuilt block, at commit 62a7c71, took 16 minutes on eight threads::
     PASS  drc          3 of 3 items passed, 947 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS lph: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Outputs closed for the array
+----------------------------
+
+With the block's outputs closed 1.31 ns from their registers (runs/array_outputs.rst) the cfg_clk scan
+chain ends on ``u_cfg_regs.cmd_wdata[11]``, the flop nearest ``scan_out[8]``, and the first whole run
+failed ``crossings`` on the entry that named the old last flop. With the entry renamed, a sixth whole
+run with ``--record``, at commit f5694ca with that entry, took 20 minutes on eight threads::
+
+    PASS  slack        39 of 39 items passed, 301 s
+    PASS  clocks       16 of 16 items passed, 517 s
+    PASS  gatesim      20 of 20 items passed, 548 s
+    PASS  lvs          10 of 10 items passed, 961 s
+    PASS  ir           2 of 2 items passed, 990 s
+    PASS  mutants      2 of 2 items passed, 1008 s
+    PASS  drc          3 of 3 items passed, 1169 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lph: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Fourth and fifth runs
+     - Sixth run
+   * - Setup slack at slow (ns)
+     - +0.485
+     - +0.332
+   * - Hold slack at fast (ns)
+     - +0.069
+     - +0.087
+   * - Clock latency, skew (ns)
+     - 2.099, 0.248
+     - 2.138, 0.277
+   * - Cells placed, cell area
+     - 95,866, 1,431,059 µm²
+     - 96,026, 1,434,096 µm²
+   * - Power on the workload (mW)
+     - 83.2
+     - 83.8
+   * - IR drop
+     - 0.094%
+     - 0.077%

@@ -74,7 +74,7 @@ reason = "payloads are held stable in their sending registers from before the to
 
 [[crossing]]
 scheme = "other"
-from = ["u_cfg_regs.u_reset_sync.release_n"]
+from = ["u_cfg_regs.cmd_wdata[11]"]
 to = ["scan_out"]
 reason = "the last flop of the cfg_clk scan chain drives scan_out[8], which carries data in scan shift only"
 
