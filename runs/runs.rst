@@ -121,6 +121,14 @@ the placed design after repair, SRAMs excluded.
      -
      -
      -
+   * - Outputs closed, logic kept as synthesized, sixth sign-off (``array_outputs``, ``signoff_route``)
+     - sign-off
+     - +0.332
+     - 0
+     - +0.087 (fast)
+     -
+     - 0
+     - 1,434,096
 
 lph_array
 ---------
@@ -180,3 +188,11 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - 0
      - 0
      -
+   * - On the closed block's views, first whole sign-off (``array_signoff``)
+     - sign-off
+     - +0.576
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 54,597

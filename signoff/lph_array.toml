@@ -19,11 +19,6 @@ lef = "build/lph/views/lph.lef"
 gds = "build/lph/final/lph.gds"
 lib = { slow = "build/lph/views/lph_slow.lib", typical = "build/lph/views/lph_typ.lib", fast = "build/lph/views/lph_fast.lib" }
 
-# The kit's extra rules run on one core, and a release leaves them out above 10,000 cells. The array
-# holds three blocks of about 96,000 cells each.
-[decks]
-extra_rules = false
-
 [[mode]]
 name = "func"
 sdc = ["constraints/lph_array_func.sdc"]

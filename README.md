@@ -9,50 +9,50 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 ![lph after routing](runs/lph.png)
 
 **`lph` passes sign-off; the design as a whole is not signed off.** The routed block gave SIGNOFF PASS
-in whole `signoff run`s (runs/signoff_route.rst), the last one on the block rebuilt at commit 62a7c71,
-whose DEF is the signed-off one. The starting utilization target is missed (runs/outline_62.rst), and
-the array top `lph_array` misses its output budgets at slow and has not had a whole sign-off run. The
-open items are listed below and in `signoff/pending`.
+in its sixth whole `signoff run` (runs/signoff_route.rst). The array top `lph_array` passed 29 of 30
+checks in its first whole run, DRC with the kit's extra rules and LVS included, and fails only on
+mutants, which its bench catches at 70% against 85% (runs/array_signoff.rst). The starting utilization
+target is missed (runs/outline_62.rst). The open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit f03dfe6, the last change to `rtl/`. At the floorplan the netlist holds
-80,842 cells and 1,280,203 µm² of cells after the scan swap. The 62% rule gives a die of 3,112.4 ×
-1,556.2 µm from that area, which no arrangement of the ten SRAMs routes, so the outline stays at
-3,230 × 1,615 µm (runs/outline_62.rst). From here on an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL is frozen at commit f03dfe6, the last change to `rtl/`. Synthesized against the current
+constraints, the netlist holds 80,860 cells, and 1,280,865 µm² of cells at the floorplan after the scan
+swap. The 62% rule gives a die of 3,112.7 × 1,556.4 µm from that area, which no arrangement of the ten
+SRAMs routes, so the outline stays at 3,230 × 1,615 µm (runs/outline_62.rst). From here on an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures of `lph` come from the routed block (layout of commit 35a0e8f, rebuilt identically at
-62a7c71) and the sign-off runs named in the table, figures of `lph_array` from the array rebuilt at
-commit 586b6f8.
+Figures of `lph` come from the block built at commit 4292a4d and its sixth whole sign-off run,
+figures of `lph_array` from the array built on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | whole `signoff run` (runs/signoff_route.rst) |
-| Sign-off of `lph_array` | SIGNOFF PASS | output setup -1.033 ns at slow (open); shift hold +0.27 ns; every other group run passes; drc, lvs and a whole run not run | `signoff run --only` (runs/array_second.rst) |
-| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.485 ns | signoff slack, extracted, after the ECO (runs/route_first.rst) |
-| Hold at slow and fast | 0.05 ns uncertainty | +0.069 ns (fast) | signoff slack |
+| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | whole `signoff run --record`, sixth run (runs/signoff_route.rst) |
+| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, mutants 70% (open) | whole `signoff run --record` (runs/array_signoff.rst) |
+| Setup and hold of `lph_array` | as for `lph` | +0.576 ns slow, +0.062 ns fast, both modes | signoff slack, whole run |
+| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.332 ns | signoff slack, extracted, after the ECO (runs/array_outputs.rst) |
+| Hold at slow and fast | 0.05 ns uncertainty | +0.087 ns (fast) | signoff slack |
 | Shift mode, 20 MHz | met | met | signoff slack, mode `shift` |
 | Line period | 1,056 cycles at most | 1,035 cycles | `lph_tb +test=workload`, `lph_array_tb +test=array_workload` |
 | Last pixel to first code | 16 cycles at most | 14 cycles | `lph_tb +test=workload` |
-| Clock insertion delay | 3.0 ns at most | 2.05 ns slow, 1.36 ns typical, 0.97 ns fast | `make check_clock` |
-| Clock skew | 0.6 ns | 0.36 ns slow | `make check_clock` |
-| SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.25 to 0.27 ns slow, 0.11 to 0.12 ns fast | `make check_clock` |
-| Port registers from the mean arrival | 0.3 ns | 0.11 ns | `make check_clock` |
+| Clock insertion delay | 3.0 ns at most | 2.12 ns slow, 1.39 ns typical, 0.97 ns fast | `make check_clock` |
+| Clock skew | 0.6 ns | 0.41 ns slow | `make check_clock` |
+| SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.248 to 0.270 ns slow, 0.106 to 0.120 ns fast | `make check_clock` |
+| Port registers from the mean arrival | 0.3 ns | 0.10 ns | `make check_clock` |
 | Die | under 7 mm², twice as wide as tall | 3,230 × 1,615 µm, 5.22 mm² | signoff goals |
 | Starting utilization | 62% | 52.6% (open, the 62% outline overflows global routing) | `make check_floorplan`, runs/outline_62.rst |
-| Size | about 105,000 placed cells, 1.9 mm² of cells | 80,842 cells after synthesis, 95,527 placed, 1.43 mm² | runs/synth_first.rst, runs/route_first.rst |
-| Static IR drop in `lph` | 2% | 0.094% | signoff ir |
-| Static IR drop at the array top | 1% | 0.062%, strip cells only, blocks' current not drawn | signoff ir, `--only` (runs/array_second.rst) |
+| Size | about 105,000 placed cells, 1.9 mm² of cells | 80,860 cells after synthesis, 96,026 placed, 1.43 mm² | signoff size and placement, sixth run |
+| Static IR drop in `lph` | 2% | 0.077% | signoff ir |
+| Static IR drop at the array top | 1% | 0.071%, with 83.84 mW in each block | signoff ir, whole run |
 | DRC, LVS, antennas, router checks of `lph` | none | none (DRC with the kit's extra rules in the first two runs, without them in the third) | signoff drc, lvs, antenna, routing |
-| Power | | 83.2 mW on the workload | signoff power |
-| Liberty against the routed macro in the array | 50 ps | 22.2 ps, resets included | `make check_liberty` |
-| Flat timing of the array | met | setup -0.949 ns on the outputs (open), hold +0.077 ns, chain hops +3.42 ns setup | `make flat_timing` |
+| Power | | 83.8 mW on the workload | signoff power |
+| Liberty against the routed macro in the array | 50 ps | 30.3 ps, resets included | `make check_liberty` |
+| Flat timing of the array | met | setup +0.568 ns, hold +0.080 ns, chain hops +3.90 ns setup and +0.56 ns hold | `make flat_timing` |
 | TopMetal2 spacing at the array top | 5 µm beside wide lines | 20 µm least | `make check_tm2` |
-| Testbench coverage | 90% of lines and branches | 98.6% and 97.9% | signoff coverage |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants |
+| Testbench coverage | 90% of lines and branches | 99.7% and 98.6% | signoff coverage |
+| Mutants caught in `lph` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants |
 | Equivalence with the RTL | proved | synthesized and routed netlists proved | `make equiv` |
 | Scan | nine chains | 8 on `clk` (1,075 to 1,077 flops), 1 on `cfg_clk` (290), all flushed | `make scan-flush` |
 
@@ -66,14 +66,11 @@ Each stands in `signoff/pending` with its figure.
 
 - Starting utilization 52.6% against 62%. The 62% die cannot hold the LUM row of four, and with one
   SRAM turned global routing overflowed on a fifth of the die (runs/outline_62.rst).
-- The array's outputs miss setup at slow by up to 1.033 ns. The array has no registers, so its port
-  budgets count from its `clk` port, where the trunk and the block's 2.05 ns of insertion delay come
-  before each output. Closing the block's outputs 1.3 ns from their registers cost the lane paths up
-  to 0.05 ns at sign-off (runs/array_outputs.rst). Flat timing shows the same miss (-0.949 ns).
-- The array has had every sign-off group but `drc`, `lvs`, `levels`, `coverage`, `mutants` and
-  `record`, in `--only` runs, and no whole run. Its IR figure leaves out the blocks' own current.
-- DRC of `lph` runs without the kit's extra rules, which passed on the same layout in the first two
-  whole runs.
+- Mutants of the array: 21 of 30 caught (70%, at least 85%). The array's bench drives the three
+  instances with one workload, so bit errors inside one instance survive.
+- DRC of `lph` runs without the kit's extra rules, which passed on an earlier layout of the block in its
+  first two whole runs. At the array they ran on the top's own cells, with the blocks counted as checked
+  by their own run.
 
 ## Layout of the repository
 
