@@ -617,21 +617,33 @@ delay on every port.
      - 3.5
      - 3.75
      - 4.76
-   * - Pixel and code outputs
+   * - Pixel, code and scan outputs
      - 3.9
-     - 4.15
-     - 4.36
-   * - Chain inputs and outputs
+     - 7.2
+     - 1.31
+   * - Chain inputs
      - 3.1
      - 4.5
      - 4.01
+   * - Chain outputs
+     - 3.1
+     - 6.4
+     - 2.11
    * - Register port (``cfg_clk``)
      - 20
      - 20
      - 19.74
 
 In ``shift`` every port has 10 ns each way on the 50 ns clocks. The scan ports carry the spine budgets
-in ``func``.
+in ``func``, and each scan chain ends on the flop nearest its ``scan_out`` pin.
+
+The outputs are closed far tighter than the limits, because the array top has no registers of its own.
+Its sign-off counts its port budgets from its ``clk`` port, so the array's clock trunk (0.84 ns at slow)
+and the block's insertion delay (2.05 ns) come before every output of the array. With 3.9 ns outside
+and 0.26 ns of uncertainty an output leaves 4.61 ns from the array's ``clk`` port, and after the trunk,
+the insertion delay and the array's port buffer (0.19 ns) about 1.5 ns remain from a register's clock
+to its pin. The block's SDC asks 1.31 ns. The chain outputs of the last instance are the array's, with
+3.1 ns outside, which leaves them 2.11 ns.
 
 The block's SDC is tighter than the specification's limits in two places. In the array top every
 top-level port passes a buffer of its own, 0.18 to 0.24 ns at the slow corner, before it reaches the
@@ -645,7 +657,7 @@ plus 0.25 ns) the halves could add up to 10.32 ns in a cycle of 8.51 ns, and the
 1.8 ns after the macro is hardened. With *X* = 4.5 ns each half gets 4.01 ns, a hop needs at most
 8.02 ns, and about 0.5 ns is left for the difference between the two instances' clock arrivals and
 the derate on their trees. The specification's 3.1 ns limit is met as well, because 4.5 ns is the
-stricter budget.
+stricter budget. With the chain outputs at 6.4 ns for the array's sake a hop needs at most 6.12 ns.
 
 
 Floorplan
@@ -720,8 +732,10 @@ side therefore sit in the channels and the lane band below the rows.
 
 The measured outline differs from the estimate above. The first synthesis gave 1.28 mm² of cells after
 the scan swap, below the 1.50 mm² that the ``LUM`` row needs at 62%, so the die is the smallest 2:1 die
-that holds the row, 3,230 × 1,615 µm, at a starting utilization of 52.6%. That target stays open
-until the arrangement or the target is decided before RTL freeze.
+that holds the row, 3,230 × 1,615 µm, at a starting utilization of 52.6%. The 62% die (3,112.7 ×
+1,556.4 µm) was tried with one SRAM turned, and its global route overflowed on a fifth of the die (run
+record "Outline at 62% starting utilization"), so the target stays open and the outline is frozen at
+3,230 × 1,615 µm.
 
 The arrangement fits only while the core is wide enough for the ``LUM`` row and the rows of three, and
 tall enough for three SRAM rows, two channels and the lane band. The ``LUM`` row binds first. Four
