@@ -153,7 +153,7 @@ Two more findings came from the layout runs rather than from the plan. Each is r
      - High
      - The outline stays at the smallest 2:1 die that holds the planned arrangement, 52.6%
        utilization, and the target is listed as missed.
-     - ``runs/outline_62.rst``, CI floorplan check
+     - run record "Outline at 62% starting utilization", CI floorplan check
    * - L2
      - The array has no registers, so its port budgets count from its ``clk`` port, and the macro's
        2.1 ns of insertion delay fell on the outputs. The first routed array missed them by 1.03 ns.
@@ -161,4 +161,4 @@ Two more findings came from the layout runs rather than from the plan. Each is r
      - Block outputs closed 1.31 ns from their registers (7.2 ns outside, 6.4 ns on the chain), scan
        chains ending at the flop nearest their ``scan_out`` pin, the router's repair kept from
        rebuilding broadcast logic, flat timing counted from the array's ``clk`` port.
-     - ``runs/array_outputs.rst``, array sign-off, ``make flat_timing``
+     - run record "Array outputs: closing the block's outputs for the array", array sign-off, ``make flat_timing``

@@ -134,7 +134,7 @@ The register port was not tightened, because its paths inside the macro are far 
 nearest their ``scan_out`` pin, since ``scan_out`` is timed in ``func`` too.
 
 The project's flat timing of the array counts from the array's ``clk`` port as well, and agrees with the
-timing on the macros' views within 2 ps (runs/array_second.rst). A chip that balances its tree to the
+timing on the macros' views within 2 ps (run record "Array top: hold in both modes, flat timing on the sign-off's reference"). A chip that balances its tree to the
 registers inside the macros, and so feeds the array's ``clk`` port early by the array's insertion
 delay, sees the outputs with 2.6 ns more room, while the inputs' hold padding then costs as much setup.
 

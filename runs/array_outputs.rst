@@ -5,7 +5,7 @@ The array has no registers, so its sign-off counts its port budgets from its ``c
 then carry the array's trunk (0.84 ns at slow), the block's insertion delay (2.05 ns) and the block's
 path from register to pin, against 4.61 ns (8.771 ns less 0.26 ns uncertainty and 3.9 ns outside).
 The worst output, ``code_block[2]`` of each block, leaves the block 4.65 ns after its ``clk`` pin, so
-it misses by 1.03 ns (runs/array_second.rst, and 1.033 ns on the rebuilt array). The block's own constraints allowed that, because they
+it misses by 1.03 ns (run record "Array top: hold in both modes, flat timing on the sign-off's reference", and 1.033 ns on the rebuilt array). The block's own constraints allowed that, because they
 count from the mean arrival at its registers and leave 4.36 ns from the register to the pin.
 
 Trial

@@ -85,7 +85,7 @@ A fourth whole run on the same layout, without ``--record``, compared the figure
 Rebuilt block
 -------------
 
-The block was rebuilt from the committed sources after the output trial of runs/array_outputs.rst,
+The block was rebuilt from the committed sources after the output trial of run record "Array outputs: closing the block's outputs for the array",
 and gave the same DEF. Only the GDS checksum changed, because of the file's time stamps, and the array's
 level check compares that checksum, so the GDS is now written without them. A fifth whole run on the
 rebuilt block, at commit 62a7c71, took 16 minutes on eight threads::
@@ -101,7 +101,7 @@ rebuilt block, at commit 62a7c71, took 16 minutes on eight threads::
 Outputs closed for the array
 ----------------------------
 
-With the block's outputs closed 1.31 ns from their registers (runs/array_outputs.rst) the cfg_clk scan
+With the block's outputs closed 1.31 ns from their registers (run record "Array outputs: closing the block's outputs for the array") the cfg_clk scan
 chain ends on ``u_cfg_regs.cmd_wdata[11]``, the flop nearest ``scan_out[8]``, and the first whole run
 failed ``crossings`` on the entry that named the old last flop. With the entry renamed, a sixth whole
 run with ``--record``, at commit f5694ca with that entry, took 20 minutes on eight threads::

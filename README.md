@@ -9,17 +9,17 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 ![lph after routing](runs/lph.png)
 
 **`lph` passes sign-off; the design as a whole is not signed off.** The routed block gave SIGNOFF PASS
-in its sixth whole `signoff run` (runs/signoff_route.rst). The array top `lph_array` passed 29 of 30
+in its sixth whole `signoff run` (run record "Sign-off of the first routed block"). The array top `lph_array` passed 29 of 30
 checks in its first whole run, DRC with the kit's extra rules and LVS included, and fails only on
-mutants, which its bench catches at 70% against 85% (runs/array_signoff.rst). The starting utilization
-target is missed (runs/outline_62.rst). The open items are listed below and in `signoff/pending`.
+mutants, which its bench catches at 70% against 85% (run record "Array top: first whole sign-off run"). The starting utilization
+target is missed (run record "Outline at 62% starting utilization"). The open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
 The RTL is frozen at commit f03dfe6, the last change to `rtl/`. Synthesized against the current
 constraints, the netlist holds 80,860 cells, and 1,280,865 µm² of cells at the floorplan after the scan
 swap. The 62% rule gives a die of 3,112.7 × 1,556.4 µm from that area, which no arrangement of the ten
-SRAMs routes, so the outline stays at 3,230 × 1,615 µm (runs/outline_62.rst). From here on an RTL
+SRAMs routes, so the outline stays at 3,230 × 1,615 µm (run record "Outline at 62% starting utilization"). From here on an RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
@@ -29,10 +29,10 @@ figures of `lph_array` from the array built on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | whole `signoff run --record`, sixth run (runs/signoff_route.rst) |
-| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, mutants 70% (open) | whole `signoff run --record` (runs/array_signoff.rst) |
+| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | whole `signoff run --record`, sixth run (run record "Sign-off of the first routed block") |
+| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, mutants 70% (open) | whole `signoff run --record` (run record "Array top: first whole sign-off run") |
 | Setup and hold of `lph_array` | as for `lph` | +0.576 ns slow, +0.062 ns fast, both modes | signoff slack, whole run |
-| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.332 ns | signoff slack, extracted, after the ECO (runs/array_outputs.rst) |
+| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.332 ns | signoff slack, extracted, after the ECO (run record "Array outputs: closing the block's outputs for the array") |
 | Hold at slow and fast | 0.05 ns uncertainty | +0.087 ns (fast) | signoff slack |
 | Shift mode, 20 MHz | met | met | signoff slack, mode `shift` |
 | Line period | 1,056 cycles at most | 1,035 cycles | `lph_tb +test=workload`, `lph_array_tb +test=array_workload` |
@@ -42,7 +42,7 @@ figures of `lph_array` from the array built on it.
 | SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.248 to 0.270 ns slow, 0.106 to 0.120 ns fast | `make check_clock` |
 | Port registers from the mean arrival | 0.3 ns | 0.10 ns | `make check_clock` |
 | Die | under 7 mm², twice as wide as tall | 3,230 × 1,615 µm, 5.22 mm² | signoff goals |
-| Starting utilization | 62% | 52.6% (open, the 62% outline overflows global routing) | `make check_floorplan`, runs/outline_62.rst |
+| Starting utilization | 62% | 52.6% (open, the 62% outline overflows global routing) | `make check_floorplan`, run record "Outline at 62% starting utilization" |
 | Size | about 105,000 placed cells, 1.9 mm² of cells | 80,860 cells after synthesis, 96,026 placed, 1.43 mm² | signoff size and placement, sixth run |
 | Static IR drop in `lph` | 2% | 0.077% | signoff ir |
 | Static IR drop at the array top | 1% | 0.071%, with 83.84 mW in each block | signoff ir, whole run |
@@ -65,7 +65,7 @@ which leaves too few tracks between them.
 Each stands in `signoff/pending` with its figure.
 
 - Starting utilization 52.6% against 62%. The 62% die cannot hold the LUM row of four, and with one
-  SRAM turned global routing overflowed on a fifth of the die (runs/outline_62.rst).
+  SRAM turned global routing overflowed on a fifth of the die (run record "Outline at 62% starting utilization").
 - Mutants of the array: 21 of 30 caught (70%, at least 85%). The array's bench drives the three
   instances with one workload, so bit errors inside one instance survive.
 - DRC of `lph` runs without the kit's extra rules, which passed on an earlier layout of the block in its
