@@ -53,11 +53,17 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=array_workload",
-      "+test=array_chain"
+      "+test=array_chain",
+      "+test=array_cases_traffic",
+      "+test=array_cases_params",
+      "+test=array_cases_stream",
+      "+test=array_cases_framing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,6 +58,43 @@ module lph_array_tb;
   localparam int COEF_WRITES = 4;
   localparam realtime WATCHDOG_NS = 1.0e6;
 
+  // Model vectors, in the formats that model/make_cases.py writes
+  localparam int COMMAND_DEPTH = 4096;
+  localparam int VECTOR_DEPTH = 16384;
+  localparam int LATENCY_LIMIT = 16;
+  localparam int STALL_LIMIT = 60000;
+  localparam int CASE_POLL_LIMIT = 400;
+  localparam int CASE_ROUNDS = 3;
+  localparam int LINE_END_DEPTH = 64;
+  localparam realtime ROUND_WATCHDOG_NS = 3.0e6;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_CONFIG = 8'h01;
+  localparam logic [7:0] OP_PIX = 8'h02;
+  localparam logic [7:0] OP_WRITE = 8'h03;
+  localparam logic [7:0] OP_READ = 8'h04;
+  localparam logic [7:0] OP_POLL = 8'h05;
+  localparam logic [7:0] OP_BARRIER = 8'h06;
+  localparam logic [7:0] OP_DRAIN = 8'h07;
+  localparam logic [7:0] OP_READY = 8'h08;
+  localparam logic [7:0] OP_HOLDOFF = 8'h09;
+  localparam logic [7:0] OP_CHAIN = 8'h0A;
+  localparam logic [7:0] OP_STALLS = 8'h0B;
+
+  localparam int FLAG_ASYNC = 0;
+  localparam int FLAG_ERR = 1;
+
+  localparam int BEAT_SOL = 0;
+  localparam int BEAT_LAST = 1;
+  localparam int BEAT_EARLY = 2;
+  localparam int BEAT_PERIOD = 3;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_PATTERN = 2;
+  localparam int READY_BURSTS = 3;
+  localparam int READY_LOW = 4;
+
   // Per-instance programming
   localparam logic [23:0] FILL_WORD [INSTANCES] = '{24'h1F_57E3, 24'h61_41CA, 24'h01_FFFF};
   localparam logic [15:0] USAGE_OF [INSTANCES] = '{16'h0181, 16'h02FF, 16'h7FFF};
@@ -186,8 +223,14 @@ module lph_array_tb;
       $display("BENCH FAIL [%s] cycle %0d: %s", test_name, cycle, message);
   endfunction
 
+  // A replayed case gets a longer watchdog for each of its rounds
   initial begin
-    #(WATCHDOG_NS);
+    string name;
+
+    if ($value$plusargs("test=%s", name) && name.substr(0, 10) == "array_cases")
+      #(CASE_ROUNDS * ROUND_WATCHDOG_NS);
+    else
+      #(WATCHDOG_NS);
     fail("watchdog expired");
     $finish;
   end
@@ -389,6 +432,75 @@ module lph_array_tb;
   int words_left [INSTANCES] = '{default: 0};
   int bubbles = 0;
 
+  // Replay of the model's cases, one case per instance and round
+  typedef struct packed {
+    logic [7:0]  op;
+    logic [7:0]  flags;
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [31:0] aux;
+  } command_t;
+
+  typedef struct {
+    longint cycle;
+    bit     measure;
+    int     ready_epoch;
+  } line_end_t;
+
+  bit replaying = 1'b0;
+  string case_name [INSTANCES];
+  command_t case_commands [INSTANCES][COMMAND_DEPTH];
+  logic [143:0] case_beats [INSTANCES][VECTOR_DEPTH];
+  logic [143:0] case_words [INSTANCES][VECTOR_DEPTH];
+  int case_words_expected [INSTANCES];
+  command_t load_commands [COMMAND_DEPTH];
+  logic [143:0] load_vectors [VECTOR_DEPTH];
+
+  bit case_running [INSTANCES] = '{default: 1'b0};
+  int case_beat_index [INSTANCES];
+  int case_beats_accepted [INSTANCES];
+  int case_word_index [INSTANCES];
+  int case_lines_out [INSTANCES];
+  line_end_t line_ends [INSTANCES][LINE_END_DEPTH];
+  int line_end_head [INSTANCES];
+  int line_end_tail [INSTANCES];
+  bit case_stalled [INSTANCES];
+  logic [143:0] case_stalled_word [INSTANCES];
+  int case_words_left [INSTANCES];
+  int latency_max [INSTANCES];
+  int latency_lines [INSTANCES];
+
+  // code_ready generator of each instance
+  int unsigned ready_mode [INSTANCES];
+  int ready_epoch [INSTANCES];
+  int unsigned ready_argument [INSTANCES];
+  logic [31:0] ready_pattern [INSTANCES];
+  logic [31:0] ready_random [INSTANCES];
+  logic ready_level [INSTANCES];
+  int unsigned ready_run [INSTANCES];
+
+  // Pixel side of each instance
+  int line_end_epoch [INSTANCES];
+  longint holdoff_from [INSTANCES];
+  int holdoff_minimum [INSTANCES];
+  bit holdoff_armed [INSTANCES];
+  longint period_previous [INSTANCES];
+  int case_line_cycles_max [INSTANCES];
+  bit stall_window [INSTANCES];
+  int stall_budget [INSTANCES];
+  int stall_cycles [INSTANCES];
+
+  // Register queue of each instance
+  command_t register_queue [INSTANCES][COMMAND_DEPTH];
+  int register_head [INSTANCES] = '{default: 0};
+  int register_tail [INSTANCES] = '{default: 0};
+  bit register_busy [INSTANCES] = '{default: 1'b0};
+
+  // Overflow flag of each instance as far as the vectors tell it: -1 while a line may change it
+  int overflow_known [INSTANCES];
+  int west_quiet = 0;
+  int chain_checks = 0;
+
   function automatic void check_word(int unit);
     logic [WIDTH-1:0] data;
     logic [10:0] tag;
@@ -495,6 +607,13 @@ module lph_array_tb;
       fail($sformatf("chain_e_index %0d, expected %0d from chain_w_index %0d three cycles before",
                      chain_e_index, west.index + 3'(CHAIN_HOPS), west.index));
 
+    // During a replay the flags are checked by the vectors' chain commands
+    if (replaying) begin
+      if (west.overflow && chain_e_overflow !== 1'b1)
+        fail("chain_e_overflow low three cycles after chain_w_overflow");
+      return;
+    end
+
     settled = west.overflow;
     pending = 1'b0;
     for (int unit = 0; unit < INSTANCES; unit++) begin
@@ -536,7 +655,7 @@ module lph_array_tb;
     west.strobe = 1'($urandom);
     west.slot = 3'($urandom);
     west.index = chain_random_index ? 3'($urandom) : chain_index_hold;
-    west.overflow = chain_random_overflow ? 1'($urandom) : 1'b0;
+    west.overflow = (chain_random_overflow && west_quiet == 0) ? 1'($urandom) : 1'b0;
     chain_w_strobe = west.strobe;
     chain_w_slot = west.slot;
     chain_w_index = west.index;
@@ -545,6 +664,119 @@ module lph_array_tb;
       west_history[hop] = west_history[hop-1];
     west_history[0] = west;
   endfunction
+
+  function automatic logic [31:0] xorshift(logic [31:0] value);
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    return value;
+  endfunction
+
+  function automatic void drive_code_ready(int unit);
+    ready_random[unit] = xorshift(ready_random[unit]);
+    case (ready_mode[unit])
+      READY_RANDOM: code_ready[unit] = ready_random[unit][7:0] < ready_argument[unit][7:0];
+      READY_PATTERN: begin
+        code_ready[unit] = ready_pattern[unit][0];
+        ready_pattern[unit] = {ready_pattern[unit][0], ready_pattern[unit][31:1]};
+      end
+      READY_BURSTS: begin
+        if (ready_run[unit] == 0) begin
+          ready_level[unit] = ~ready_level[unit];
+          ready_run[unit] = 1 + ready_random[unit][15:0] % ready_argument[unit];
+        end else begin
+          ready_run[unit] = ready_run[unit] - 1;
+        end
+        code_ready[unit] = ready_level[unit];
+      end
+      READY_LOW: code_ready[unit] = 1'b0;
+      default: code_ready[unit] = 1'b1;
+    endcase
+  endfunction
+
+  // Code words of a replayed case against its .exp file. code_ready is driven first, so that the
+  // word is judged with the value that the next rising edge will see.
+  function automatic void watch_case_codes(int unit);
+    logic [143:0] seen;
+    logic [143:0] expected;
+    line_end_t line_end;
+    int latency;
+    string where;
+
+    drive_code_ready(unit);
+    if (!case_running[unit])
+      return;
+
+    seen = {4'd0, code_sol[unit], code_slot[3*unit +: 3], 1'b0, code_block[7*unit +: 7],
+            code_data[WIDTH*unit +: WIDTH]};
+    where = $sformatf("instance %0d (%s)", unit, case_name[unit]);
+
+    if ($isunknown(code_valid[unit]))
+      fail($sformatf("%s: code_valid unknown", where));
+    if (case_stalled[unit] && (code_valid[unit] !== 1'b1 || seen !== case_stalled_word[unit]))
+      fail($sformatf("%s: code word dropped or changed while code_ready was low", where));
+
+    if (case_words_left[unit] > 0 && code_valid[unit] !== 1'b1) begin
+      bubbles++;
+      if (bubbles <= 4)
+        fail($sformatf("%s: readout gap in line %0d with %0d words left", where, case_lines_out[unit] - 1,
+                       case_words_left[unit]));
+    end
+
+    // First word of a line, timed from the line's last accepted beat
+    if (code_valid[unit] === 1'b1 && !case_stalled[unit] && code_sol[unit] === 1'b1) begin
+      if (line_end_head[unit] == line_end_tail[unit]) begin
+        fail($sformatf("%s: code_sol with no line closed", where));
+      end else begin
+        line_end = line_ends[unit][line_end_head[unit] % LINE_END_DEPTH];
+        line_end_head[unit]++;
+        latency = int'(cycle - 1 - line_end.cycle);
+        if (line_end.measure && line_end.ready_epoch == ready_epoch[unit] && ready_mode[unit] == READY_HIGH) begin
+          latency_lines[unit]++;
+          if (latency > latency_max[unit])
+            latency_max[unit] = latency;
+          if (latency > LATENCY_LIMIT)
+            fail($sformatf("%s line %0d: %0d cycles from the last pixel beat to the first code word (limit %0d)",
+                           where, case_lines_out[unit], latency, LATENCY_LIMIT));
+        end
+      end
+      case_lines_out[unit]++;
+      lines_out[unit]++;
+    end
+
+    if (code_valid[unit] === 1'b1 && code_ready[unit] === 1'b1) begin
+      if (case_word_index[unit] >= case_words_expected[unit] || case_word_index[unit] >= VECTOR_DEPTH) begin
+        fail($sformatf("%s: unexpected code word %0d (block %0d slot %0d)", where, case_word_index[unit],
+                       seen[134:128], seen[138:136]));
+      end else begin
+        expected = case_words[unit][case_word_index[unit]];
+        if (seen !== expected)
+          fail($sformatf("%s word %0d (line %0d word %0d): seen sol %0b slot %0d block %0d data %h, expected sol %0b slot %0d block %0d data %h",
+                         where, case_word_index[unit], case_word_index[unit] / BEATS, case_word_index[unit] % BEATS,
+                         seen[139], seen[138:136], seen[134:128], seen[127:0],
+                         expected[139], expected[138:136], expected[134:128], expected[127:0]));
+      end
+      case_word_index[unit]++;
+      words_out[unit]++;
+      if (code_sol[unit] === 1'b1) begin
+        if (case_words_left[unit] != 0)
+          fail($sformatf("%s: code_sol with %0d words of the line before still owed", where, case_words_left[unit]));
+        case_words_left[unit] = BEATS - 1;
+      end else if (case_words_left[unit] > 0) begin
+        case_words_left[unit]--;
+      end
+    end
+
+    case_stalled[unit] = code_valid[unit] === 1'b1 && code_ready[unit] !== 1'b1;
+    case_stalled_word[unit] = seen;
+  endfunction
+
+  // Counted at the rising edge, where the design decides on the beat offered since the falling edge
+  always @(posedge clk) begin
+    for (int unit = 0; unit < INSTANCES; unit++)
+      if (stall_window[unit] && pix_valid[unit] === 1'b1 && pix_ready[unit] !== 1'b1)
+        stall_cycles[unit]++;
+  end
 
   // Every clk input is driven and every clk output judged here, at the falling edge, in one fixed
   // order. A beat or word seen valid and ready is transferred at the next rising edge.
@@ -557,9 +789,13 @@ module lph_array_tb;
     end
 
     for (int unit = 0; unit < INSTANCES; unit++) begin
-      if (armed)
-        watch_codes(unit);
-      drive_pixels(unit);
+      if (replaying) begin
+        watch_case_codes(unit);
+      end else begin
+        if (armed)
+          watch_codes(unit);
+        drive_pixels(unit);
+      end
     end
 
     if (chain_check)
@@ -861,6 +1097,399 @@ module lph_array_tb;
     repeat (100) @(posedge clk);
   endtask
 
+  // Cases of each replay test, rotated so that every instance plays each of them once. The framing
+  // case releases the core late, and the resets are shared, so it plays on all three in one round.
+  function automatic int rounds_of(string test);
+    return (test == "array_cases_framing") ? 1 : CASE_ROUNDS;
+  endfunction
+
+  function automatic string case_of(string test, int round, int unit);
+    string cases [INSTANCES];
+
+    case (test)
+      "array_cases_traffic": cases = '{"traffic", "traffic_2", "traffic_3"};
+      "array_cases_params": cases = '{"r3_params", "r4_slots", "r8_fifo"};
+      "array_cases_stream": cases = '{"coef_stream", "workload", "r2_latency"};
+      "array_cases_framing": cases = '{"r7_framing", "r7_framing", "r7_framing"};
+      default: cases = '{"", "", ""};
+    endcase
+    return cases[(unit + round) % INSTANCES];
+  endfunction
+
+  function automatic bit load_case(int unit, string name);
+    case_name[unit] = name;
+    for (int index = 0; index < COMMAND_DEPTH; index++)
+      load_commands[index] = '1;
+    $readmemh($sformatf("tests/cases/%s.cmd", name), load_commands);
+    if (load_commands[0].op !== OP_CONFIG) begin
+      fail($sformatf("no vectors for case '%s' in tests/cases", name));
+      return 1'b0;
+    end
+    case_words_expected[unit] = -1;
+    for (int index = 0; index < COMMAND_DEPTH; index++) begin
+      case_commands[unit][index] = load_commands[index];
+      if (case_words_expected[unit] < 0 && load_commands[index].op === OP_END)
+        case_words_expected[unit] = int'(load_commands[index].aux);
+    end
+    if (case_words_expected[unit] < 0) begin
+      fail($sformatf("case '%s' has no end command", name));
+      return 1'b0;
+    end
+
+    for (int index = 0; index < VECTOR_DEPTH; index++)
+      load_vectors[index] = 'x;
+    $readmemh($sformatf("tests/cases/%s.pix", name), load_vectors);
+    for (int index = 0; index < VECTOR_DEPTH; index++)
+      case_beats[unit][index] = load_vectors[index];
+
+    for (int index = 0; index < VECTOR_DEPTH; index++)
+      load_vectors[index] = 'x;
+    $readmemh($sformatf("tests/cases/%s.exp", name), load_vectors);
+    for (int index = 0; index < VECTOR_DEPTH; index++)
+      case_words[unit][index] = load_vectors[index];
+    return 1'b1;
+  endfunction
+
+  // Register side of a replayed case
+  task automatic case_register_command(input int unit, input command_t command);
+    logic [31:0] rdata;
+    logic [31:0] expected;
+    logic error;
+    int tries;
+    string where;
+
+    where = $sformatf("instance %0d (%s)", unit, case_name[unit]);
+
+    // The vectors expect the index of a lone block. Here instance i reads chain_w_index + i.
+    expected = command.data;
+    if (command.address == ADDR_INFO)
+      expected = (expected & ~INFO_INDEX) | ({29'd0, chain_index_hold + 3'(unit)} & command.aux & INFO_INDEX);
+
+    case (command.op)
+      OP_WRITE: begin
+        register_access(unit, 1'b1, command.address, command.data, rdata, error);
+        if (error !== command.flags[FLAG_ERR])
+          fail($sformatf("%s: write 0x%04h, reg_err %b, expected %b", where, command.address, error,
+                         command.flags[FLAG_ERR]));
+        if (command.aux != 0 && case_beats_accepted[unit] >= int'(command.aux))
+          fail($sformatf("%s vectors: coefficient write 0x%04h landed after beat %0d", where, command.address,
+                         command.aux));
+      end
+      OP_READ: begin
+        register_access(unit, 1'b0, command.address, 32'd0, rdata, error);
+        if (error !== command.flags[FLAG_ERR])
+          fail($sformatf("%s: read 0x%04h, reg_err %b, expected %b", where, command.address, error,
+                         command.flags[FLAG_ERR]));
+        if ((rdata & command.aux) !== expected)
+          fail($sformatf("%s: read 0x%04h, 0x%08h under mask 0x%08h, expected 0x%08h", where, command.address,
+                         rdata & command.aux, command.aux, expected));
+      end
+      OP_POLL: begin
+        tries = 0;
+        do begin
+          register_access(unit, 1'b0, command.address, 32'd0, rdata, error);
+          tries++;
+          if (tries > CASE_POLL_LIMIT) begin
+            fail($sformatf("%s: poll 0x%04h still 0x%08h under mask 0x%08h, waiting for 0x%08h", where,
+                           command.address, rdata & command.aux, command.aux, expected));
+            break;
+          end
+        end while (error !== 1'b0 || (rdata & command.aux) !== expected);
+      end
+      default: fail($sformatf("%s: bad register command %h", where, command));
+    endcase
+  endtask
+
+  task automatic case_register_thread(input int unit);
+    command_t command;
+
+    forever begin
+      if (register_head[unit] != register_tail[unit] && cfg_rst_n === 1'b1) begin
+        register_busy[unit] = 1'b1;
+        command = register_queue[unit][register_head[unit] % COMMAND_DEPTH];
+        register_head[unit]++;
+        case_register_command(unit, command);
+        register_busy[unit] = 1'b0;
+      end else begin
+        @(negedge cfg_clk);
+      end
+    end
+  endtask
+
+  initial case_register_thread(0);
+  initial case_register_thread(1);
+  initial case_register_thread(2);
+
+  task automatic wait_registers_idle(input int unit);
+    int waited;
+
+    waited = 0;
+    while (register_head[unit] != register_tail[unit] || register_busy[unit]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 40 * STALL_LIMIT) begin
+        fail($sformatf("instance %0d: register port never went idle", unit));
+        $finish;
+      end
+    end
+  endtask
+
+  // Pixel side of a replayed case, one beat at a time from a falling edge
+  task automatic push_case_beat(input int unit, input logic [143:0] entry);
+    logic [7:0] flags;
+    int waited;
+    longint taken;
+    line_end_t line_end;
+
+    flags = entry[143:136];
+    if (entry[135:128] != 0) begin
+      pix_valid[unit] = 1'b0;
+      repeat (int'(entry[135:128])) @(negedge clk);
+    end
+    pix_valid[unit] = 1'b1;
+    pix_sol[unit] = flags[BEAT_SOL];
+    pix_data[WIDTH*unit +: WIDTH] = entry[127:0];
+    overflow_known[unit] = -1;
+    waited = 0;
+    while (pix_ready[unit] !== 1'b1) begin
+      @(negedge clk);
+      waited++;
+      if (waited > STALL_LIMIT) begin
+        fail($sformatf("instance %0d (%s): pix_ready low for %0d cycles at beat %0d", unit, case_name[unit],
+                       waited, case_beat_index[unit]));
+        $finish;
+      end
+    end
+    taken = cycle;
+    case_beats_accepted[unit]++;
+
+    if (holdoff_armed[unit]) begin
+      holdoff_armed[unit] = 1'b0;
+      if (taken - holdoff_from[unit] < holdoff_minimum[unit])
+        fail($sformatf("instance %0d (%s): beat %0d accepted %0d cycles after the hold-off began, expected at least %0d",
+                       unit, case_name[unit], case_beat_index[unit], taken - holdoff_from[unit], holdoff_minimum[unit]));
+    end
+    if (flags[BEAT_EARLY] || flags[BEAT_LAST]) begin
+      line_end.cycle = taken;
+      line_end.measure = flags[BEAT_LAST];
+      line_end.ready_epoch = line_end_epoch[unit];
+      if (line_end_tail[unit] - line_end_head[unit] >= LINE_END_DEPTH)
+        fail($sformatf("instance %0d (%s): more than %0d lines closed and not read out", unit, case_name[unit],
+                       LINE_END_DEPTH));
+      line_ends[unit][line_end_tail[unit] % LINE_END_DEPTH] = line_end;
+      line_end_tail[unit]++;
+      lines_queued[unit]++;
+      line_end_epoch[unit] = ready_epoch[unit];
+    end
+    if (flags[BEAT_PERIOD]) begin
+      if (period_previous[unit] >= 0 && int'(taken - period_previous[unit]) > case_line_cycles_max[unit])
+        case_line_cycles_max[unit] = int'(taken - period_previous[unit]);
+      period_previous[unit] = taken;
+    end
+
+    @(negedge clk);
+    pix_valid[unit] = 1'b0;
+    pix_sol[unit] = 1'($urandom);
+    pix_data[WIDTH*unit +: WIDTH] = {$urandom, $urandom, $urandom, $urandom};
+  endtask
+
+  task automatic drain_case(input int unit, input int count);
+    int waited;
+
+    waited = 0;
+    while (case_word_index[unit] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 10 * STALL_LIMIT) begin
+        fail($sformatf("instance %0d (%s): %0d code words after %0d cycles, expected %0d", unit, case_name[unit],
+                       case_word_index[unit], waited, count));
+        $finish;
+      end
+    end
+  endtask
+
+  // The chain carries the OR of every instance's flag, so a flag of 0 is checked only while every
+  // other instance's flag is known.
+  task automatic check_case_chain(input int unit, input logic expected);
+    bit any_set;
+    bit all_known;
+
+    west_quiet++;
+    repeat (CHAIN_HOPS + 2) @(negedge clk);
+    overflow_known[unit] = int'(expected);
+    any_set = 1'b0;
+    all_known = 1'b1;
+    for (int other = 0; other < INSTANCES; other++) begin
+      if (overflow_known[other] == 1)
+        any_set = 1'b1;
+      if (overflow_known[other] < 0)
+        all_known = 1'b0;
+    end
+    if (any_set || all_known) begin
+      chain_checks++;
+      if (chain_e_overflow !== any_set)
+        fail($sformatf("instance %0d (%s): chain_e_overflow %b after its last placed line, expected %b",
+                       unit, case_name[unit], chain_e_overflow, any_set));
+    end
+    west_quiet--;
+  endtask
+
+  task automatic replay_case(input int unit);
+    command_t command;
+    string where;
+
+    where = $sformatf("instance %0d (%s)", unit, case_name[unit]);
+    case_running[unit] = 1'b1;
+    for (int index = 1; index < COMMAND_DEPTH; index++) begin
+      command = case_commands[unit][index];
+      case (command.op)
+        OP_PIX: begin
+          repeat (int'(command.aux)) begin
+            push_case_beat(unit, case_beats[unit][case_beat_index[unit]]);
+            case_beat_index[unit]++;
+          end
+        end
+        OP_WRITE, OP_READ, OP_POLL: begin
+          register_queue[unit][register_tail[unit] % COMMAND_DEPTH] = command;
+          register_tail[unit]++;
+          if (!command.flags[FLAG_ASYNC])
+            wait_registers_idle(unit);
+        end
+        OP_BARRIER: wait_registers_idle(unit);
+        OP_DRAIN: begin
+          drain_case(unit, int'(command.aux));
+          repeat (int'(command.data)) @(negedge cfg_clk);
+          @(negedge clk);
+        end
+        OP_READY: begin
+          ready_argument[unit] = command.aux;
+          ready_pattern[unit] = command.data;
+          ready_random[unit] = command.data | 32'h1;
+          ready_mode[unit] = int'(command.address);
+          ready_epoch[unit]++;
+        end
+        OP_HOLDOFF: begin
+          holdoff_from[unit] = cycle;
+          holdoff_minimum[unit] = int'(command.aux);
+          holdoff_armed[unit] = 1'b1;
+        end
+        OP_CHAIN: check_case_chain(unit, command.data[0]);
+        OP_STALLS: begin
+          if (command.data[0]) begin
+            stall_cycles[unit] = 0;
+            stall_budget[unit] = int'(command.aux);
+            stall_window[unit] = 1'b1;
+          end else begin
+            stall_window[unit] = 1'b0;
+            if (stall_cycles[unit] > stall_budget[unit])
+              fail($sformatf("%s: pix_ready low for %0d cycles with a beat offered, at most %0d expected",
+                             where, stall_cycles[unit], stall_budget[unit]));
+          end
+        end
+        OP_END: break;
+        default: begin
+          fail($sformatf("%s: bad command %0d: %h", where, index, command));
+          $finish;
+        end
+      endcase
+    end
+
+    // wind-down
+    drain_case(unit, case_words_expected[unit]);
+    wait_registers_idle(unit);
+    repeat (2000) @(negedge clk);
+    if (line_end_tail[unit] != line_end_head[unit])
+      fail($sformatf("%s: %0d closed lines never came out", where, line_end_tail[unit] - line_end_head[unit]));
+    if (holdoff_armed[unit])
+      fail($sformatf("%s: hold-off check never saw its beat", where));
+    if (stall_window[unit])
+      fail($sformatf("%s: stall window never closed", where));
+    if (case_line_cycles_max[unit] > LINE_CYCLES_LIMIT)
+      fail($sformatf("%s: line period %0d cycles, limit %0d", where, case_line_cycles_max[unit], LINE_CYCLES_LIMIT));
+    $display("[%s] instance %0d (%s): %0d beats, %0d code words in %0d lines, latency %0d cycles over %0d lines",
+             test_name, unit, case_name[unit], case_beats_accepted[unit], case_word_index[unit],
+             case_lines_out[unit], latency_max[unit], latency_lines[unit]);
+    case_running[unit] = 1'b0;
+  endtask
+
+  function automatic void clear_case_state(int unit);
+    case_beat_index[unit] = 0;
+    case_beats_accepted[unit] = 0;
+    case_word_index[unit] = 0;
+    case_lines_out[unit] = 0;
+    line_end_head[unit] = 0;
+    line_end_tail[unit] = 0;
+    case_stalled[unit] = 1'b0;
+    case_words_left[unit] = 0;
+    latency_max[unit] = -1;
+    latency_lines[unit] = 0;
+    ready_mode[unit] = READY_HIGH;
+    ready_epoch[unit] = 0;
+    ready_argument[unit] = 0;
+    ready_pattern[unit] = '1;
+    ready_random[unit] = 32'h1;
+    ready_level[unit] = 1'b1;
+    ready_run[unit] = 0;
+    line_end_epoch[unit] = 0;
+    holdoff_armed[unit] = 1'b0;
+    period_previous[unit] = -1;
+    case_line_cycles_max[unit] = -1;
+    stall_window[unit] = 1'b0;
+    stall_cycles[unit] = 0;
+    overflow_known[unit] = 0;
+    pix_valid[unit] = 1'b0;
+  endfunction
+
+  // Each round resets the array and plays one case on every instance at once. The resets are shared,
+  // so the cases of a round must release the core at the same time.
+  task automatic run_cases();
+    int core_release;
+
+    for (int round = 0; round < rounds_of(test_name); round++) begin
+      for (int unit = 0; unit < INSTANCES; unit++)
+        if (!load_case(unit, case_of(test_name, round, unit)))
+          return;
+      core_release = int'(case_commands[0][0].address);
+      for (int unit = 1; unit < INSTANCES; unit++)
+        if (int'(case_commands[unit][0].address) != core_release)
+          fail($sformatf("round %0d: cases release the core at different times", round));
+      chain_index_hold = case_commands[0][0].data[2:0];
+      $display("[%s] round %0d: %s, %s and %s, chain_w_index %0d", test_name, round, case_name[0], case_name[1],
+               case_name[2], chain_index_hold);
+
+      // Resets held for ten cfg_clk periods, above the minimum of eight. They fall clear of a clk edge,
+      // so that the falling-edge checks see the design already in reset.
+      chain_check = 1'b0;
+      @(negedge clk);
+      for (int unit = 0; unit < INSTANCES; unit++)
+        clear_case_state(unit);
+      replaying = 1'b1;
+      #1;
+      rst_n = 1'b0;
+      cfg_rst_n = 1'b0;
+      repeat (10) @(posedge cfg_clk);
+      #3;
+      cfg_rst_n = 1'b1;
+      if (core_release != 0) begin
+        repeat (core_release) @(posedge cfg_clk);
+        #3;
+      end
+      rst_n = 1'b1;
+      repeat (4) @(negedge cfg_clk);
+      @(negedge clk);
+      chain_check = 1'b1;
+
+      fork
+        replay_case(0);
+        replay_case(1);
+        replay_case(2);
+      join
+    end
+    $display("[%s] %0d chain_e_overflow checks", test_name, chain_checks);
+    if (chain_checks == 0)
+      fail("no chain_e_overflow check was made");
+  endtask
+
   // Sequencer
   initial begin : sequencer
     void'($value$plusargs("test=%s", test_name));
@@ -888,6 +1517,7 @@ module lph_array_tb;
     case (test_name)
       "array_workload": run_workload();
       "array_chain": run_chain();
+      "array_cases_traffic", "array_cases_params", "array_cases_stream", "array_cases_framing": run_cases();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
