@@ -141,3 +141,8 @@ run with ``--record``, at commit f5694ca with that entry, took 20 minutes on eig
    * - IR drop
      - 0.094%
      - 0.077%
+
+A seventh whole run on the same block, without ``--record``, compared the figures with the record::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS lph: 30 passed; not applicable: frozen, rebuilt, levels, faults

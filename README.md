@@ -9,7 +9,7 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 ![lph after routing](runs/lph.png)
 
 **`lph` passes sign-off; the design as a whole is not signed off.** The routed block gave SIGNOFF PASS
-in its sixth whole `signoff run` (run record "Sign-off of the first routed block"). The array top `lph_array` passed 29 of 30
+in its sixth and seventh whole `signoff run`s (run record "Sign-off of the first routed block"). The array top `lph_array` passed 29 of 30
 checks in its first whole run, DRC with the kit's extra rules and LVS included, and fails only on
 mutants, which its bench catches at 70% against 85% (run record "Array top: first whole sign-off run"). The starting utilization
 target is missed (run record "Outline at 62% starting utilization"). The open items are listed below and in `signoff/pending`.
@@ -29,7 +29,7 @@ figures of `lph_array` from the array built on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, figures recorded | whole `signoff run --record`, sixth run (run record "Sign-off of the first routed block") |
+| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | whole `signoff run`, sixth and seventh runs (run record "Sign-off of the first routed block") |
 | Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, mutants 70% (open) | whole `signoff run --record` (run record "Array top: first whole sign-off run") |
 | Setup and hold of `lph_array` | as for `lph` | +0.576 ns slow, +0.062 ns fast, both modes | signoff slack, whole run |
 | Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.332 ns | signoff slack, extracted, after the ECO (run record "Array outputs: closing the block's outputs for the array") |
