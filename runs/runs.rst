@@ -196,3 +196,11 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - 0
      - 0
      - 54,597
+   * - Bench on every instance, second whole sign-off (``array_signoff``)
+     - sign-off
+     - +0.576
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 54,597

@@ -8,11 +8,12 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 
 ![lph after routing](runs/lph.png)
 
-**`lph` passes sign-off; the design as a whole is not signed off.** The routed block gave SIGNOFF PASS
-in its sixth and seventh whole `signoff run`s (run record "Sign-off of the first routed block"). The array top `lph_array` passed 29 of 30
-checks in its first whole run, DRC with the kit's extra rules and LVS included, and fails only on
-mutants, which its bench catches at 70% against 85% (run record "Array top: first whole sign-off run"). The starting utilization
-target is missed (run record "Outline at 62% starting utilization"). The open items are listed below and in `signoff/pending`.
+**Both levels pass sign-off.** The routed block `lph` gave SIGNOFF PASS in its sixth and seventh whole
+`signoff run`s (run record "Sign-off of the first routed block"), and the array top `lph_array` in its
+second whole run, DRC with the kit's extra rules on its own cells and LVS included (run record "Array
+top: first whole sign-off run"). The starting utilization target is missed and listed, because no
+arrangement of the SRAMs at 62% routes (run record "Outline at 62% starting utilization"), so the
+design is not signed off as a whole. The open items are listed below and in `signoff/pending`.
 
 ## RTL freeze
 
@@ -30,7 +31,7 @@ figures of `lph_array` from the array built on it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | whole `signoff run`, sixth and seventh runs (run record "Sign-off of the first routed block") |
-| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, mutants 70% (open) | whole `signoff run --record` (run record "Array top: first whole sign-off run") |
+| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | second whole `signoff run` (run record "Array top: first whole sign-off run") |
 | Setup and hold of `lph_array` | as for `lph` | +0.576 ns slow, +0.062 ns fast, both modes | signoff slack, whole run |
 | Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.332 ns | signoff slack, extracted, after the ECO (run record "Array outputs: closing the block's outputs for the array") |
 | Hold at slow and fast | 0.05 ns uncertainty | +0.087 ns (fast) | signoff slack |
@@ -46,15 +47,15 @@ figures of `lph_array` from the array built on it.
 | Size | about 105,000 placed cells, 1.9 mm² of cells | 80,860 cells after synthesis, 96,026 placed, 1.43 mm² | signoff size and placement, sixth run |
 | Static IR drop in `lph` | 2% | 0.077% | signoff ir |
 | Static IR drop at the array top | 1% | 0.071%, with 83.84 mW in each block | signoff ir, whole run |
-| DRC, LVS, antennas, router checks of `lph` | none | none (DRC with the kit's extra rules in the first two runs, without them in the third) | signoff drc, lvs, antenna, routing |
+| DRC, LVS, antennas, router checks of `lph` | none | none (DRC without the kit's extra rules since the third run, with them on an earlier layout in the first two) | signoff drc, lvs, antenna, routing |
 | Power | | 83.8 mW on the workload | signoff power |
 | Liberty against the routed macro in the array | 50 ps | 30.3 ps, resets included | `make check_liberty` |
 | Flat timing of the array | met | setup +0.568 ns, hold +0.080 ns, chain hops +3.90 ns setup and +0.56 ns hold | `make flat_timing` |
 | TopMetal2 spacing at the array top | 5 µm beside wide lines | 20 µm least | `make check_tm2` |
-| Testbench coverage | 90% of lines and branches | 99.7% and 98.6% | signoff coverage |
-| Mutants caught in `lph` | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | signoff mutants |
+| Testbench coverage | 90% of lines and branches | `lph` 99.7% and 98.6%, `lph_array` 98.6% and 97.9% | signoff coverage |
+| Mutants caught | 26 of 30, 14 of 20 in control | `lph` 27 of 30 and 19 of 20, `lph_array` 27 of 30 and 19 of 20 | signoff mutants |
 | Equivalence with the RTL | proved | synthesized and routed netlists proved | `make equiv` |
-| Scan | nine chains | 8 on `clk` (1,075 to 1,077 flops), 1 on `cfg_clk` (290), all flushed | `make scan-flush` |
+| Scan | nine chains | 8 on `clk` (1,072 to 1,080 flops), 1 on `cfg_clk` (290), all flushed | `make scan-flush` |
 
 The cell count is well below the plan's estimate of about 105,000 placed cells and 1.9 mm² of
 cells, and the design was neither padded nor cut to reach it. The SRAMs then fill 56% of a 62% core,
@@ -62,15 +63,14 @@ which leaves too few tracks between them.
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure.
-
-- Starting utilization 52.6% against 62%. The 62% die cannot hold the LUM row of four, and with one
-  SRAM turned global routing overflowed on a fifth of the die (run record "Outline at 62% starting utilization").
-- Mutants of the array: 21 of 30 caught (70%, at least 85%). The array's bench drives the three
-  instances with one workload, so bit errors inside one instance survive.
+- Starting utilization 52.6% against 62%, listed in `signoff/pending`. The 62% die cannot hold the LUM
+  row of four, and with one SRAM turned global routing overflowed on a fifth of the die in both
+  attempts (run record "Outline at 62% starting utilization").
 - DRC of `lph` runs without the kit's extra rules, which passed on an earlier layout of the block in its
   first two whole runs. At the array they ran on the top's own cells, with the blocks counted as checked
   by their own run.
+- Three mutants survive at each level. At the array two of them change nothing that reaches an output,
+  by reasoning only, and one needs `scan_en` high.
 
 ## Layout of the repository
 
