@@ -48,3 +48,8 @@ The second whole run with ``--record``, at commit 7d85776, took 29 minutes on ei
 
 Setup and hold were unchanged (+0.576 ns, +0.062 ns), the bench covered 98.6% of lines and 97.9% of
 branches, and the IR drop stayed at 0.071%.
+
+A third whole run on the same layout, without ``--record``, compared the figures with the record::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS lph_array: 31 passed; not applicable: frozen, rebuilt, faults

@@ -10,7 +10,7 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 
 **Both levels pass sign-off.** The routed block `lph` gave SIGNOFF PASS in its sixth and seventh whole
 `signoff run`s (run record "Sign-off of the first routed block"), and the array top `lph_array` in its
-second whole run, DRC with the kit's extra rules on its own cells and LVS included (run record "Array
+second and third whole runs, DRC with the kit's extra rules on its own cells and LVS included (run record "Array
 top: first whole sign-off run"). The starting utilization target is missed and listed, because no
 arrangement of the SRAMs at 62% routes (run record "Outline at 62% starting utilization"), so the
 design is not signed off as a whole. The open items are listed below and in `signoff/pending`.
@@ -31,7 +31,7 @@ figures of `lph_array` from the array built on it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record compared | whole `signoff run`, sixth and seventh runs (run record "Sign-off of the first routed block") |
-| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | second whole `signoff run` (run record "Array top: first whole sign-off run") |
+| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record compared | second and third whole `signoff run`s (run record "Array top: first whole sign-off run") |
 | Setup and hold of `lph_array` | as for `lph` | +0.576 ns slow, +0.062 ns fast, both modes | signoff slack, whole run |
 | Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.332 ns | signoff slack, extracted, after the ECO (run record "Array outputs: closing the block's outputs for the array") |
 | Hold at slow and fast | 0.05 ns uncertainty | +0.087 ns (fast) | signoff slack |
