@@ -151,7 +151,7 @@ Two more findings came from the layout runs rather than from the plan. Each is r
        four (3,138 µm). With one SRAM turned the arrangement fits, but global routing overflowed on
        a fifth of the die.
      - High
-     - The outline stays at the smallest 2:1 die that holds the planned arrangement, 52.6%
+     - The outline stays at the smallest 2:1 die that holds the planned arrangement, 52.7%
        utilization, and the target is listed as missed.
      - run record "Outline at 62% starting utilization", CI floorplan check
    * - L2

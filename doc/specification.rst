@@ -732,7 +732,7 @@ side therefore sit in the channels and the lane band below the rows.
 
 The measured outline differs from the estimate above. The first synthesis gave 1.28 mm² of cells after
 the scan swap, below the 1.50 mm² that the ``LUM`` row needs at 62%, so the die is the smallest 2:1 die
-that holds the row, 3,230 × 1,615 µm, at a starting utilization of 52.6%. The 62% die (3,112.7 ×
+that holds the row, 3,230 × 1,615 µm, at a starting utilization of 52.7%. The 62% die (3,112.7 ×
 1,556.4 µm) was tried with one SRAM turned, and its global route overflowed on a fifth of the die (run
 record "Outline at 62% starting utilization"), so the target stays open and the outline is frozen at
 3,230 × 1,615 µm.

@@ -43,7 +43,7 @@ figures of `lph_array` from the array built on it.
 | SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.248 to 0.270 ns slow, 0.106 to 0.120 ns fast | `make check_clock` |
 | Port registers from the mean arrival | 0.3 ns | 0.10 ns | `make check_clock` |
 | Die | under 7 mm², twice as wide as tall | 3,230 × 1,615 µm, 5.22 mm² | signoff goals |
-| Starting utilization | 62% | 52.6% (open, the 62% outline overflows global routing) | `make check_floorplan`, run record "Outline at 62% starting utilization" |
+| Starting utilization | 62% | 52.7% (open, the 62% outline overflows global routing) | `make check_floorplan`, run record "Outline at 62% starting utilization" |
 | Size | about 105,000 placed cells, 1.9 mm² of cells | 80,860 cells after synthesis, 96,026 placed, 1.43 mm² | signoff size and placement, sixth run |
 | Static IR drop in `lph` | 2% | 0.077% | signoff ir |
 | Static IR drop at the array top | 1% | 0.071%, with 83.84 mW in each block | signoff ir, whole run |
@@ -63,7 +63,7 @@ which leaves too few tracks between them.
 
 ## Open items
 
-- Starting utilization 52.6% against 62%, listed in `signoff/pending`. The 62% die cannot hold the LUM
+- Starting utilization 52.7% against 62%, listed in `signoff/pending`. The 62% die cannot hold the LUM
   row of four, and with one SRAM turned global routing overflowed on a fifth of the die in both
   attempts (run record "Outline at 62% starting utilization").
 - DRC of `lph` runs without the kit's extra rules, which passed on an earlier layout of the block in its
