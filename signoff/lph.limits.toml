@@ -80,10 +80,11 @@ load_ff = 20
 figure = "bench_line_cycles"
 max = 1056
 
-# outline
+# outline, fixed at RTL freeze: 62% starting utilization of the frozen netlist's 1,280,865 um2 of
+# cells in the core outside the ten SRAMs (2,639,461 um2), on a die twice as wide as tall
 [[goal]]
 figure = "die_area_um2"
-max = 7000000
+max = 4845000
 
 [[goal]]
 figure = "die_aspect"
