@@ -49,5 +49,5 @@ equiv_prove = cd "$$(realpath $(1))" && { $(EQUIV_TOOL) --config job.yaml > run.
 write_layout_netlist = NETLIST_STAGE=$(1) NETLIST_FILE=$(2) \
   $(PNR_TOOL) -no_init -no_splash -exit -threads $(EQUIV_THREADS) -log $(3) flow/$(DESIGN)/write_netlist.tcl > /dev/null
 
-# $(call scan_simulate,FILES,ARGUMENTS,LOG): the kit's cell models run without their timing
-scan_simulate = $(SIM_TOOL) sim -nospecify --threads 1 --seed 1 --top scan_flush_tb -f $(1) -f $(2) > $(3) 2>&1
+# $(call scan_simulate,TOP,FILES,ARGUMENTS,LOG): the kit's cell models run without their timing
+scan_simulate = $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 1 --seed 1 --top $(1) -f $(2) -f $(3) > $(4) 2>&1
