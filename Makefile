@@ -193,7 +193,7 @@ early: $(BUILD)/place/$(DESIGN).odb array-synth
 # Full sign-off of both levels from the committed sources, with the project's own checks
 signoff: finish gds views array
 	status=0; \
-	$(MAKE) -k check_floorplan check_clock scan-flush equiv check_tm2 flat_timing check_liberty xprop || status=1; \
+	$(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop || status=1; \
 	signoff run signoff/lph.toml -j $(THREADS) || status=1; \
 	signoff run signoff/lph_array.toml -j $(THREADS) || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# Equivalence of the netlists with the RTL, and the scan flush of the stitched netlist
+# Equivalence of the netlists with the RTL, and the scan flush of the block and of the array
 
 include tools/equiv.mk
 
@@ -23,7 +23,7 @@ EQUIV_REMOVED_PORTS := scan_out
 LAYOUT_STAGES := final eco route cts place
 EQUIV_LAYOUT := $(firstword $(foreach stage,$(LAYOUT_STAGES),$(if $(wildcard $(BUILD)/$(stage)/$(DESIGN).odb),$(stage))) place)
 
-.PHONY: equiv equiv-synth equiv-layout scan-flush
+.PHONY: equiv equiv-synth equiv-layout scan-flush scan-flush-array
 
 equiv: equiv-synth equiv-layout
 
@@ -76,31 +76,68 @@ $(EQUIV)/$(EQUIV_LAYOUT)/passed: $(EQUIV)/$(EQUIV_LAYOUT)/inputs.sha
 # that chain alone, which shows that the bench still sees a broken chain.
 PDK_ROOT ?= /opt/pdk
 SCAN_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SCAN_MODEL_FILES := $(SCAN_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(SCAN_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(SCAN_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SCAN_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+SCAN_BENCH := tests/scan/scan_flush_check.sv
 SCAN_CUT_CHAIN := 4
 
 scan-flush: $(SCAN)/passed
 
 $(SCAN)/inputs.sha: FORCE $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v
-	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(BUILD)/place/scan_chains.rpt tests/scan/scan_flush_tb.sv tests/scan/prepare.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_CUT_CHAIN))
+	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(SCAN_BENCH) tests/scan/scan_flush_tb.sv tests/scan/prepare.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_CUT_CHAIN))
 
 $(SCAN)/passed: $(SCAN)/inputs.sha
 	rm -f $@
 	mkdir -p $(SCAN)/broken
 	python3 tests/scan/prepare.py --report $(BUILD)/place/scan_chains.rpt --netlist $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v \
 	  --args $(SCAN)/chains.args --cut-chain $(SCAN_CUT_CHAIN) --cut-netlist $(SCAN)/broken/$(DESIGN).v
-	printf '%s\n' $(SCAN_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-	  $(SCAN_MODELS)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-	  $(SCAN_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(SCAN_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v > $(SCAN)/models.f
-	{ cat $(SCAN)/models.f; echo $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v; echo tests/scan/scan_flush_tb.sv; } > $(SCAN)/flush.f
-	{ cat $(SCAN)/models.f; echo $(SCAN)/broken/$(DESIGN).v; echo tests/scan/scan_flush_tb.sv; } > $(SCAN)/broken.f
-	$(call scan_simulate,$(SCAN)/flush.f,$(SCAN)/chains.args,$(SCAN)/flush.log) || { tail -n 12 $(SCAN)/flush.log; exit 1; }
+	printf '%s\n' $(SCAN_MODEL_FILES) > $(SCAN)/models.f
+	{ cat $(SCAN)/models.f; printf '%s\n' $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_BENCH) tests/scan/scan_flush_tb.sv; } > $(SCAN)/flush.f
+	{ cat $(SCAN)/models.f; printf '%s\n' $(SCAN)/broken/$(DESIGN).v $(SCAN_BENCH) tests/scan/scan_flush_tb.sv; } > $(SCAN)/broken.f
+	$(call scan_simulate,scan_flush_tb,$(SCAN)/flush.f,$(SCAN)/chains.args,$(SCAN)/flush.log) || { tail -n 12 $(SCAN)/flush.log; exit 1; }
 	grep '^chain ' $(SCAN)/flush.log
 	grep -q '^scan flush: all 9 chains passed' $(SCAN)/flush.log
-	! $(call scan_simulate,$(SCAN)/broken.f,$(SCAN)/chains.args,$(SCAN)/broken.log)
+	! $(call scan_simulate,scan_flush_tb,$(SCAN)/broken.f,$(SCAN)/chains.args,$(SCAN)/broken.log)
 	grep -q 'scan flush: 1 of 9 chains failed' $(SCAN)/broken.log
 	grep -Eq '^chain $(SCAN_CUT_CHAIN) .* [1-9][0-9]* wrong$$' $(SCAN)/broken.log
 	@echo "scan flush: passed, and the copy with chain $(SCAN_CUT_CHAIN) cut failed as it must"
+	touch $@
+
+# Scan flush of the array
+# The same flush runs at the array's own pins, through its port buffers and hold delay cells into the three
+# routed blocks. Each array chain is first traced in the netlist to the block chain that the RTL gives it,
+# because two chains of equal length swapped at both ends pass the flush. The broken copy cuts one chain in
+# the middle instance alone, so that array chain must fail while the same chain of the outer instances passes.
+SCAN_ARRAY := build/scan_array
+SCAN_ARRAY_NETLIST := $(ARRAY_BUILD)/final/$(ARRAY).v
+SCAN_ARRAY_CUT_CHAIN := 13
+
+scan-flush-array: $(SCAN_ARRAY)/passed
+
+$(SCAN_ARRAY)/inputs.sha: FORCE $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(ARRAY_BUILD)/final/$(ARRAY).def
+	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_ARRAY_NETLIST) $(BUILD)/place/scan_chains.rpt $(ARRAY_RTL) $(SCAN_BENCH) tests/scan/scan_flush_array_tb.sv tests/scan/prepare.py tests/scan/prepare_array.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_ARRAY_CUT_CHAIN))
+
+$(SCAN_ARRAY)/passed: $(SCAN_ARRAY)/inputs.sha
+	rm -f $@
+	mkdir -p $(SCAN_ARRAY)/broken
+	python3 tests/scan/prepare_array.py --report $(BUILD)/place/scan_chains.rpt --block-netlist $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v \
+	  --array-netlist $(SCAN_ARRAY_NETLIST) --rtl $(ARRAY_RTL) --args $(SCAN_ARRAY)/chains.args --map $(SCAN_ARRAY)/chains.rpt \
+	  --cut-array-chain $(SCAN_ARRAY_CUT_CHAIN) --cut-folder $(SCAN_ARRAY)/broken
+	printf '%s\n' $(SCAN_MODEL_FILES) > $(SCAN_ARRAY)/models.f
+	{ cat $(SCAN_ARRAY)/models.f; printf '%s\n' $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_ARRAY_NETLIST) \
+	  $(SCAN_BENCH) tests/scan/scan_flush_array_tb.sv; } > $(SCAN_ARRAY)/flush.f
+	{ cat $(SCAN_ARRAY)/models.f; printf '%s\n' $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_ARRAY)/broken/lph_cut.v \
+	  $(SCAN_ARRAY)/broken/$(ARRAY).v $(SCAN_BENCH) tests/scan/scan_flush_array_tb.sv; } > $(SCAN_ARRAY)/broken.f
+	$(call scan_simulate,scan_flush_array_tb,$(SCAN_ARRAY)/flush.f,$(SCAN_ARRAY)/chains.args,$(SCAN_ARRAY)/flush.log) \
+	  || { tail -n 12 $(SCAN_ARRAY)/flush.log; exit 1; }
+	grep '^chain ' $(SCAN_ARRAY)/flush.log
+	grep -q '^scan flush: all 27 chains passed' $(SCAN_ARRAY)/flush.log
+	! $(call scan_simulate,scan_flush_array_tb,$(SCAN_ARRAY)/broken.f,$(SCAN_ARRAY)/chains.args,$(SCAN_ARRAY)/broken.log)
+	grep -q 'scan flush: 1 of 27 chains failed' $(SCAN_ARRAY)/broken.log
+	grep -Eq '^chain $(SCAN_ARRAY_CUT_CHAIN) .* [1-9][0-9]* wrong$$' $(SCAN_ARRAY)/broken.log
+	@echo "scan flush of the array: passed, and the copy with chain $(SCAN_ARRAY_CUT_CHAIN) cut failed as it must"
 	touch $@
 
 .DEFAULT_GOAL := $(equiv_saved_goal)
