@@ -151,8 +151,9 @@ Two more findings came from the layout runs rather than from the plan. Each is r
        four (3,138 µm). With one SRAM turned the arrangement fits, but global routing overflowed on
        a fifth of the die.
      - High
-     - The outline stays at the smallest 2:1 die that holds the planned arrangement, 52.7%
-       utilization, and the target is listed as missed.
+     - After two failed attempts the lowest row is flipped to face the lane band, ``LUM3`` turned
+       into the north-east corner, and lanes 12 and 13 fenced into the pocket beside it. The 62%
+       outline (3,112.7 × 1,556.4 µm) then routed.
      - run record "Outline at 62% starting utilization", CI floorplan check
    * - L2
      - The array has no registers, so its port budgets count from its ``clk`` port, and the macro's

@@ -502,7 +502,7 @@ line. An instance's own index is its ``chain_w_index``, which ``INFO.INDEX`` rea
 takes one ``clk`` cycle.
 
 The chain register is placed near the middle of the die, so a hop from one instance's register to
-the next crosses one die width (about 3.4 mm) with repeaters along the lane band. Each east pin is at
+the next crosses one die width (about 3.1 mm) with repeaters along the lane band. Each east pin is at
 the same height as its west partner.
 
 
@@ -667,89 +667,75 @@ The die is a rectangle twice as wide as tall, fixed at RTL freeze from the measu
 starting utilization is the area of the placed cells (after scan insertion, before any repair) over
 the core area less the SRAM footprints, and it is 62%. The core is inset 15 µm from the die edge.
 
-The figures below are estimates from the planned 1.9 mm² of cells and will be replaced by figures
-derived from the measured cell area at RTL freeze.
-
-.. list-table:: Outline, estimate
+.. list-table:: Outline at RTL freeze
    :header-rows: 1
    :widths: 46 30 24
 
    * - Quantity
      - Derivation
      - Value
+   * - Cells after the scan swap
+     - Frozen netlist (commit f03dfe6)
+     - 1.281 mm²
    * - SRAM footprints
      - 10 × 784.48 × 336.46 µm
      - 2.639 mm²
    * - Core area
-     - 1.9 / 0.62 + 2.639
-     - 5.704 mm²
+     - 1.281 / 0.62 + 2.639
+     - 4.705 mm²
    * - Core, width = 2 × height + 30 µm
      - Solved for the core area
-     - 3,393 × 1,681 µm
+     - 3,082.7 × 1,526.4 µm
    * - Die
      - Core plus 2 × 15 µm
-     - 3,423 × 1,711 µm (5.86 mm²)
-   * - Largest cell area within 7 mm² of die
-     - Die 3,742 × 1,871 µm at 62%
-     - 2.6 mm²
+     - 3,112.7 × 1,556.4 µm (4.845 mm²)
 
-All SRAMs face south, in three rows. The ``LUM`` row lies against the north edge with its four SRAMs
-side by side and only their halos between them, because no bus has to cross it. It is 3,138 µm of
-SRAM in the 3,393 µm core. Below it are two rows of three, ``LBA0``, ``AGE0``, ``LBA1`` and then
-``LBB0``, ``AGE1``, ``LBB1`` from west to east. A row of three is 2,353 µm wide, which leaves
-1,040 µm in four gaps of about 260 µm (at both core edges and between the SRAMs), halos included. The
-buses run south through these gaps, about 300 signals through the middle row and 580 through the
-lowest, and logic is placed in them.
+The SRAMs fill 56% of this core, and a row of four of them (3,138 µm) is wider than it. The ten SRAMs
+therefore stand in three rows and a corner, each with its pin edge towards the logic that it serves.
 
-.. list-table:: Core height from north to south, estimate
+.. list-table:: SRAM arrangement, west to east
    :header-rows: 1
-   :widths: 60 40
+   :widths: 22 30 16 32
 
-   * - Band
-     - Height (µm)
-   * - ``LUM`` row
-     - 336.5
-   * - Channel with the ``LUM`` capture registers and write data
-     - 90
-   * - Middle row
-     - 336.5
-   * - Channel with the middle row's capture registers and write data
-     - 90
-   * - Lowest row
-     - 336.5
-   * - Lane band
-     - 491.5
-   * - Core
-     - 1,681
+   * - Row
+     - SRAMs
+     - Orientation
+     - Place
+   * - North
+     - ``LUM0``, ``LUM1``, ``LUM2``, 20 µm apart
+     - R0, pins south
+     - Against the north edge, from the west edge
+   * - Corner
+     - ``LUM3``
+     - R270, pins west
+     - North-east corner, 784 µm tall
+   * - Middle
+     - ``LBA0``, ``AGE0``, ``LBA1``, gaps of 88 µm
+     - R0, pins south
+     - 41.5 µm under the north row
+   * - Lowest
+     - ``LBB0``, ``AGE1``, ``LBB1``, gaps of 182 µm
+     - MX, pins north
+     - Against the south edge
 
-The lanes fill the band between the lowest row and the south edge, each in its own column of about
-212 µm above its pins, with the input and output registers along the pins. The gaps of the rows of
-three carry only the buses and are kept free of cells by placement blockages. The first routed
-floorplan placed logic there and its global route overflowed in 13,519 gcells, because Metal3 is closed
-over the SRAMs and Metal4 is mostly taken by their obstructions, so the gaps hold every vertical wire
-past the rows (run record "First clock tree and route"). The scheduler, the readout and the register
-side therefore sit in the channels and the lane band below the rows.
-
-The measured outline differs from the estimate above. The first synthesis gave 1.28 mm² of cells after
-the scan swap, below the 1.50 mm² that the ``LUM`` row needs at 62%, so the die is the smallest 2:1 die
-that holds the row, 3,230 × 1,615 µm, at a starting utilization of 52.7%. The 62% die (3,112.7 ×
-1,556.4 µm) was tried with one SRAM turned, and its global route overflowed on a fifth of the die (run
-record "Outline at 62% starting utilization"), so the target stays open and the outline is frozen at
-3,230 × 1,615 µm.
-
-The arrangement fits only while the core is wide enough for the ``LUM`` row and the rows of three, and
-tall enough for three SRAM rows, two channels and the lane band. The ``LUM`` row binds first. Four
-SRAMs with 20 µm between them need a core 3,198 µm wide, which means a die of at least
-3,228 × 1,614 µm. That die is 62% utilized only with at least 1.50 mm² of cells
-((3,198 × 1,584 µm − 2.639 mm²) × 0.62). A row of three needs 2,653 µm (two inner gaps of 150 µm),
-which is always met once the ``LUM`` row fits. These conditions are checked when the outline is derived
-from the measured cell area, and if one fails the floorplan is redesigned before RTL freeze.
+The lanes fill the band between the middle row and the lowest row, 472 µm high, each in its own column
+of the band. Both rows face the band, so their buses never pass between SRAMs. Only two kinds of net
+cross an SRAM row: the ``LUM`` buses, which pass the two inner gaps of the middle row (kept free of
+cells), and the 380 spine nets, which pass the gaps of the lowest row. The channel under the north row
+holds the ``LUM`` capture and pin registers, and a 128 µm channel west of ``LUM3`` holds its own. The
+pocket between ``LUM2`` and ``LUM3`` (312 × 368 µm) is fenced for the whole of lanes 12 and 13, whose
+``LUM3`` is beside it. Any other logic placed north of the middle row talks to the lane band across
+the row, and with it the middle row's gaps ran out of vertical tracks (run record "Outline at 62%
+starting utilization"). The scheduler, the readout and the register side sit in the lane band and
+the gaps of the lowest row.
 
 Pins are placed as follows.
 
-* South edge, Metal4: for lanes 0 to 15 from west to east, ``pix_data[8l+7:8l]`` then
-  ``code_data[8l+7:8l]``, then the handshakes, tags, register port, scan and clock groups.
-* West edge, Metal3: the ``chain_w_*`` inputs.
+* South edge, Metal4, in the four gaps of the lowest row only, at a 1.44 µm pitch and at least 10 µm
+  from any SRAM: for lanes 0 to 15 from west to east, ``pix_data[8l+7:8l]`` then
+  ``code_data[8l+7:8l]``, then the handshakes, tags, register port, scan and clock groups. The pins no
+  longer stand under their lane's column, so a lane's port wires run up to about 900 µm.
+* West edge, Metal3: the ``chain_w_*`` inputs, at the middle height of the lane band.
 * East edge, Metal3: the ``chain_e_*`` outputs, each at the offset of its west partner.
 
 

@@ -14,7 +14,9 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
 # hundred cells between synthesis runs (about 1% of the area). One point either way covers that and the
 # snapping of the core to the site grid; a larger drift means that the outline must be derived again.
 set utilization_tolerance 1.0
-set least_row_gap 150.0
+set least_middle_gap 80.0
+set least_south_gap 150.0
+set least_lane_band 400.0
 set buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
 set inverter_masters {sg13g2_inv_*}
 
@@ -98,7 +100,8 @@ set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set aspect [expr {$die_width / $die_height}]
 check [expr {$aspect >= 1.999 && $aspect <= 2.001}] [format "die aspect %.4f (%.2f x %.2f um)" $aspect $die_width $die_height]
-check [expr {$die_width * $die_height < 7.0e6}] [format "die area %.3f mm2 under 7 mm2" [expr {$die_width * $die_height / 1e6}]]
+check [expr {$die_width * $die_height <= 4.845e6}] [format "die area %.4f mm2 within 4.845 mm2" [expr {$die_width * $die_height / 1e6}]] \
+    lph:goals:die_area_um2
 
 # Starting utilization
 # The floorplan stage's DEF holds the netlist after the scan swap and before any repair, which is the
@@ -148,7 +151,6 @@ foreach inst [$block getInsts] {
 }
 check [expr {[llength $srams] == 10}] "[llength $srams] instances of $sram_master"
 foreach inst $srams {
-    check [expr {[$inst getOrient] eq "R0"}] "[plain [$inst getName]] faces south ([$inst getOrient])"
     check [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "[plain [$inst getName]] is fixed"
 }
 
@@ -163,30 +165,74 @@ proc sram_box {wrapper} {
     error "no SRAM behind $wrapper"
 }
 
+proc sram_orient {wrapper} {
+    set path [dict get $::sram_wrappers $wrapper].
+    foreach inst $::srams {
+        if {[string first $path [plain [$inst getName]]] == 0} {
+            return [$inst getOrient]
+        }
+    }
+    error "no SRAM behind $wrapper"
+}
+
+# Each SRAM's pin edge faces the logic: the LUM row and the middle row south, LUM3 west, the lowest row
+# north into the lane band.
+set core_x1 [expr {$die_width - $core_margin}]
+foreach row [list $lum_row $middle_row $lowest_row [list $turned_sram]] orient {R0 R0 MX R270} {
+    foreach wrapper $row {
+        check [expr {[sram_orient $wrapper] eq $orient}] "$wrapper placed $orient ([sram_orient $wrapper])"
+    }
+}
+
 # The core top snaps down to the row grid, so the LUM row may stand up to one row below the margin.
-foreach wrapper $lum_row {
+foreach wrapper [concat $lum_row [list $turned_sram]] {
     lassign [sram_box $wrapper] x0 y0 x1 y1
     check [expr {$y1 <= $core_y1 && $core_y1 - $y1 < 3.78}] [format "%s against the north edge (top at %.2f, margin at %.2f)" $wrapper $y1 $core_y1]
 }
-foreach row [list $lum_row $middle_row $lowest_row] {
+lassign [sram_box $turned_sram] turned_x0 turned_y0 turned_x1
+check [expr {$turned_x1 <= $core_x1 && $core_x1 - $turned_x1 < 0.48}] [format "%s against the east edge (east at %.2f)" $turned_sram $turned_x1]
+foreach wrapper $lowest_row {
+    lassign [sram_box $wrapper] x0 y0 x1 y1
+    check [expr {abs($y0 - $core_margin) < 0.2}] [format "%s against the south edge (bottom at %.2f)" $wrapper $y0]
+}
+foreach row [list $lum_row $middle_row $lowest_row] least [list 0.0 $least_middle_gap $least_south_gap] {
     set previous ""
     foreach wrapper $row {
         lassign [sram_box $wrapper] x0 y0 x1 y1
         if {$previous ne ""} {
             lassign $previous px0 py0 px1 py1
-            check [expr {$py0 == $y0 && $x0 > $px1}] "$wrapper east of the SRAM before it, in the same row"
-            if {$row ne $lum_row} {
-                check [expr {$x0 - $px1 >= $least_row_gap}] [format "gap of %.1f um west of %s" [expr {$x0 - $px1}] $wrapper]
-            }
+            check [expr {$py0 == $y0 && $x0 > $px1 && $x0 - $px1 >= $least}] \
+                [format "%s east of the SRAM before it in the same row, %.1f um apart" $wrapper [expr {$x0 - $px1}]]
         }
         set previous [list $x0 $y0 $x1 $y1]
     }
 }
 lassign [sram_box [lindex $lum_row 0]] x0 lum_y0
 lassign [sram_box [lindex $middle_row 0]] x0 middle_y0 x1 middle_y1
+lassign [sram_box [lindex $middle_row end]] x0 y0 middle_x1
 lassign [sram_box [lindex $lowest_row 0]] x0 lowest_y0 x1 lowest_y1
-check [expr {$lum_y0 - $middle_y1 >= $sram_channel - 4.0}] [format "channel of %.1f um under the LUM row" [expr {$lum_y0 - $middle_y1}]]
-check [expr {$middle_y0 - $lowest_y1 >= $sram_channel - 4.0}] [format "channel of %.1f um under the middle row" [expr {$middle_y0 - $lowest_y1}]]
+check [expr {$lum_y0 - $middle_y1 >= $north_channel - 4.0}] [format "channel of %.1f um under the LUM row" [expr {$lum_y0 - $middle_y1}]]
+check [expr {$turned_x0 - $middle_x1 >= $turned_channel}] [format "channel of %.1f um west of %s" [expr {$turned_x0 - $middle_x1}] $turned_sram]
+check [expr {$middle_y0 - $lowest_y1 >= $least_lane_band}] [format "lane band of %.1f um between the middle and lowest rows" [expr {$middle_y0 - $lowest_y1}]]
+
+# Pocket fence
+set pocket_cells 0
+set pocket_outside 0
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        set fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\[(\d+)\]\.} [plain [$inst getName]] -> lane] && $lane in $pocket_lanes} {
+        incr pocket_cells
+        lassign [$inst getLocation] x y
+        if {![info exists fence] || $x < [lindex $fence 0] || $y < [lindex $fence 1] || $x > [lindex $fence 2] || $y > [lindex $fence 3]} {
+            incr pocket_outside
+        }
+    }
+}
+check [expr {$pocket_cells > 0 && $pocket_outside == 0}] "lanes $pocket_lanes inside the pocket fence ($pocket_cells cells, $pocket_outside outside)"
 
 # Halos
 set halos {}
@@ -293,6 +339,17 @@ foreach bterm [$block getBTerms] {
 check [expr {$misplaced == 0}] "pins on their edges and layers ($misplaced misplaced)"
 set order [lmap pin [lsort -integer -index 0 $south] { lindex $pin 1 }]
 check [expr {$order eq $expected}] "south pins in the spine's order ([llength $order] pins)"
+set under 0
+foreach pin $south {
+    set x [expr {[lindex $pin 0] / double($dbu)}]
+    foreach wrapper $lowest_row {
+        lassign [sram_box $wrapper] x0 y0 x1 y1
+        if {$x > $x0 - $sram_halo && $x < $x1 + $sram_halo} {
+            incr under
+        }
+    }
+}
+check [expr {$under == 0}] "south pins clear of the lowest row and its halos ($under under it)"
 set unpaired 0
 dict for {name y} $west {
     if {![dict exists $east $name] || [dict get $east $name] != $y} {
@@ -301,6 +358,72 @@ dict for {name y} $west {
 }
 check [expr {$unpaired == 0 && [dict size $west] == [dict size $east] && [dict size $west] > 0}] \
     "each chain output at the height of its input ([dict size $west] pairs, $unpaired unpaired)"
+
+# SRAM supply pins
+# Each orientation puts the SRAM's short VDD! fingers elsewhere (the south edge in R0, the north edge in
+# MX, the west edge in R270), and the periphery draws its current through them, so every supply finger
+# of every SRAM must carry a via of its own net.
+set supply_vias {}
+foreach net_name {VDD VSS} {
+    set boxes {}
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        dict set supply_vias $net_name {}
+        continue
+    }
+    foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    dict set supply_vias $net_name $boxes
+}
+set bare 0
+set fingers 0
+foreach inst $srams {
+    set transform [$inst getTransform]
+    foreach mterm [[$inst getMaster] getMTerms] {
+        set supplies {VDD! VDD VDDARRAY! VDD VSS! VSS}
+        if {![dict exists $supplies [$mterm getName]]} {
+            continue
+        }
+        set net_name [dict get $supplies [$mterm getName]]
+        foreach mpin [$mterm getMPins] {
+            foreach shape [$mpin getGeometry] {
+                set corners {}
+                foreach {x y} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {
+                    set point [odb::Point]
+                    $point setX $x
+                    $point setY $y
+                    $transform apply $point
+                    lappend corners [$point getX] [$point getY]
+                }
+                lassign $corners ax ay bx by
+                set rx0 [expr {min($ax, $bx)}]
+                set rx1 [expr {max($ax, $bx)}]
+                set ry0 [expr {min($ay, $by)}]
+                set ry1 [expr {max($ay, $by)}]
+                incr fingers
+                set found 0
+                foreach via [dict get $supply_vias $net_name] {
+                    lassign $via x0 y0 x1 y1
+                    if {$x0 < $rx1 && $x1 > $rx0 && $y0 < $ry1 && $y1 > $ry0} {
+                        set found 1
+                        break
+                    }
+                }
+                if {!$found} {
+                    incr bare
+                    puts [format "  %s %s finger at (%.2f, %.2f) has no via" [plain [$inst getName]] [$mterm getName] \
+                        [expr {$rx0 / double($dbu)}] [expr {$ry0 / double($dbu)}]]
+                }
+            }
+        }
+    }
+}
+check [expr {$fingers > 0 && $bare == 0}] "every SRAM supply finger carries a via ($fingers fingers, $bare bare)"
 
 # Routing layers
 check [expr {[lindex [split $signal_layers -] end] eq "Metal5"}] "signal routing ends at Metal5 ($signal_layers)"

@@ -68,15 +68,6 @@ proc find_sram {wrapper} {
     return [lindex $found 0]
 }
 
-proc place_sram {wrapper x y} {
-    set inst [find_sram $wrapper]
-    set dbu $::dbu
-    $inst setOrient R0
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-    puts "SRAM $wrapper [$inst getName] at ($x, $y) R0"
-}
-
 # Snap to the site and row grid so that cut rows end cleanly.
 proc snap_x {x} {
     expr {$::core_x0 + floor(($x - $::core_x0) / 0.48) * 0.48}
@@ -90,39 +81,61 @@ set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 set core_width [expr {$core_x1 - $core_x0}]
 
-# Coefficient row against the north edge, centred, so that LUMj sits over lanes 4j to 4j+3.
-set lum_width [expr {4 * $sram_width + 3 * $lum_gap}]
-if {$lum_width > $core_width} {
-    error [format "the LUM row needs %.1f um, the core is %.1f um wide" $lum_width $core_width]
-}
-set lum_y [expr {$core_y1 - $sram_height}]
-set x [expr {$core_x0 + ($core_width - $lum_width) / 2.0}]
-foreach wrapper $lum_row {
-    place_sram $wrapper [snap_x $x] $lum_y
-    set x [expr {$x + $sram_width + $lum_gap}]
+# LUM0 to LUM2 against the north edge, and LUM3 turned R270 into the north-east corner, facing west
+proc place_sram_oriented {wrapper x y orient} {
+    set inst [find_sram $wrapper]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "SRAM %s %s at (%.2f, %.2f) to (%.2f, %.2f)" $wrapper $orient \
+        [expr {[$box xMin] / double($::dbu)}] [expr {[$box yMin] / double($::dbu)}] \
+        [expr {[$box xMax] / double($::dbu)}] [expr {[$box yMax] / double($::dbu)}]]
 }
 
-# Two rows of three, each above a channel. The gaps between the SRAMs carry the LUM words and both line
-# buffer buses of the middle lanes, so they take what the narrower side gaps leave.
-set row_gap [expr {($core_width - 3 * $sram_width - 2 * $side_gap) / 2.0}]
-set middle_y [snap_y [expr {$lum_y - $sram_channel - $sram_height}]]
-set lowest_y [snap_y [expr {$middle_y - $sram_channel - $sram_height}]]
-foreach row [list $middle_row $lowest_row] y [list $middle_y $lowest_y] {
-    set x [expr {$core_x0 + $side_gap}]
-    foreach wrapper $row {
-        place_sram $wrapper [snap_x $x] $y
-        set x [expr {$x + $sram_width + $row_gap}]
-    }
+set lum_y [expr {$core_y1 - $sram_height}]
+set turned_x [snap_x [expr {$core_x1 - $sram_height}]]
+set x $core_x0
+foreach wrapper $lum_row {
+    place_sram_oriented $wrapper [snap_x $x] $lum_y R0
+    set x [expr {$x + $sram_width + $lum_gap}]
 }
-set lane_band_top [expr {$lowest_y - $sram_halo}]
-puts [format "SRAM row gap %.1f um, lane band %.1f um high" $row_gap [expr {$lane_band_top - $core_y0}]]
+place_sram_oriented $turned_sram $turned_x [expr {$core_y1 - $sram_width}] R270
+
+# Middle row facing south, under the channel of the LUM pin registers
+set middle_y [snap_y [expr {$lum_y - $north_channel - $sram_height}]]
+set middle_gap [expr {($turned_x - $turned_channel - $core_x0 - 3 * $sram_width) / 4.0}]
+set x [expr {$core_x0 + $middle_gap}]
+foreach wrapper $middle_row {
+    place_sram_oriented $wrapper [snap_x $x] $middle_y R0
+    set x [expr {$x + $sram_width + $middle_gap}]
+}
+
+# South row flipped against the south edge, facing north into the lane band. Its gaps take the spine's
+# pins, so only the port nets pass between its SRAMs.
+set south_gap [expr {($core_width - 3 * $sram_width) / 4.0}]
+set pin_spans {}
+set left $core_x0
+set x [expr {$core_x0 + $south_gap}]
+foreach wrapper $lowest_row {
+    set sram_x [snap_x $x]
+    place_sram_oriented $wrapper $sram_x $core_y0 MX
+    lappend pin_spans [expr {$left + $pin_inset}] [expr {$sram_x - $pin_inset}]
+    set left [expr {$sram_x + $sram_width}]
+    set x [expr {$x + $sram_width + $south_gap}]
+}
+lappend pin_spans [expr {$left + $pin_inset}] [expr {$core_x1 - $pin_inset}]
+set lane_band_bottom [expr {$core_y0 + $sram_height + $sram_halo}]
+set lane_band_top [expr {$middle_y - $sram_halo}]
+puts [format "middle gap %.1f um, south gap %.1f um, lane band %.1f um high" \
+    $middle_gap $south_gap [expr {$lane_band_top - $lane_band_bottom}]]
 
 # Halos
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 
 # South pins
-# Lanes run west to east, each lane's pixel byte then its code byte, over the lane's own column.
-# The control groups follow at the east end with the clock last.
+# Lanes run west to east, each lane's pixel byte then its code byte, and the control groups follow with
+# the clock last. Every pin stands in a gap of the south row, because no wire can pass under its SRAMs.
 proc bus_bits {name} {
     set bits {}
     foreach bterm [$::block getBTerms] {
@@ -139,36 +152,47 @@ lappend control_pins reg_req reg_we {*}[bus_bits reg_addr] {*}[bus_bits reg_wdat
 lappend control_pins reg_ack reg_err {*}[bus_bits reg_rdata]
 lappend control_pins scan_en test_mode {*}[bus_bits scan_in] {*}[bus_bits scan_out]
 lappend control_pins rst_n cfg_rst_n cfg_clk clk
-set control_span [expr {[llength $control_pins] * $control_pin_pitch}]
-set control_x0 [expr {$core_x1 - $control_span}]
-set x [expr {$control_x0 + $control_pin_pitch / 2.0}]
-foreach pin $control_pins {
-    place_pin -pin_name $pin -layer $south_pin_layer -force_to_die_boundary -location [list $x 0]
-    set x [expr {$x + $control_pin_pitch}]
-}
-
 set lanes [expr {[llength [bus_bits pix_data]] / 8}]
-set lane_column [expr {($control_x0 - $core_x0) / $lanes}]
+set south_pins {}
 for {set lane 0} {$lane < $lanes} {incr lane} {
-    set pins {}
     for {set bit 0} {$bit < 8} {incr bit} {
-        lappend pins "pix_data\[[expr {8 * $lane + $bit}]\]"
+        lappend south_pins "pix_data\[[expr {8 * $lane + $bit}]\]"
     }
     for {set bit 0} {$bit < 8} {incr bit} {
-        lappend pins "code_data\[[expr {8 * $lane + $bit}]\]"
-    }
-    set x [expr {$core_x0 + ($lane + 0.5) * $lane_column - ([llength $pins] - 1) * $lane_pin_pitch / 2.0}]
-    foreach pin $pins {
-        place_pin -pin_name $pin -layer $south_pin_layer -force_to_die_boundary -location [list $x 0]
-        set x [expr {$x + $lane_pin_pitch}]
+        lappend south_pins "code_data\[[expr {8 * $lane + $bit}]\]"
     }
 }
+lappend south_pins {*}$control_pins
+
+# The pins fill the south row's gaps in order at one pitch, on whole tracks.
+set span_total 0.0
+foreach {x0 x1} $pin_spans {
+    set span_total [expr {$span_total + $x1 - $x0}]
+}
+set pin_pitch [expr {floor($span_total / [llength $south_pins] / 0.48) * 0.48}]
+if {$pin_pitch < 0.96} {
+    error "[llength $south_pins] south pins need [expr {0.96 * [llength $south_pins]}] um of gaps, the gaps have $span_total"
+}
+set index 0
+foreach {x0 x1} $pin_spans {
+    set x [expr {$x0 + $pin_pitch / 2.0}]
+    while {$x + $pin_pitch / 2.0 <= $x1 && $index < [llength $south_pins]} {
+        place_pin -pin_name [lindex $south_pins $index] -layer $south_pin_layer -force_to_die_boundary \
+            -location [list $x 0]
+        set x [expr {$x + $pin_pitch}]
+        incr index
+    }
+}
+if {$index != [llength $south_pins]} {
+    error "placed $index of [llength $south_pins] south pins"
+}
+puts [format "%d south pins at a %.2f um pitch" $index $pin_pitch]
 
 # Chain pins
 # Each east output sits at the height of its west input, in the middle of the lane band.
 set chain_pins [list strobe {*}[lmap bit {0 1 2} { format "slot\[%d\]" $bit }] \
     {*}[lmap bit {0 1 2} { format "index\[%d\]" $bit }] overflow]
-set chain_y0 [expr {$core_y0 + ($lane_band_top - $core_y0) / 2.0 - [llength $chain_pins] * $chain_pin_pitch / 2.0}]
+set chain_y0 [expr {($lane_band_bottom + $lane_band_top) / 2.0 - [llength $chain_pins] * $chain_pin_pitch / 2.0}]
 set y $chain_y0
 foreach pin $chain_pins {
     place_pin -pin_name chain_w_$pin -layer $side_pin_layer -force_to_die_boundary -location [list 0 $y]
@@ -240,12 +264,30 @@ foreach sram $srams {
                 || [[$flop getMaster] getName] ne $scan_flop} {
             error "[$sram getName]/A_DOUT\[$bit\] does not drive exactly one flop"
         }
-        set pin_x [lindex [$iterm getAvgXY] 1]
+        lassign [$iterm getAvgXY] found pin_x pin_y
         set width [[$flop getMaster] getWidth]
         set site [expr {round(0.48 * $dbu)}]
-        set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site) * $site}]
-        set y [expr {$first_row_y - ($bit % 2) * round(3.78 * $dbu)}]
-        set y [expr {[$core yMin] + (($y - [$core yMin]) / round(3.78 * $dbu)) * round(3.78 * $dbu)}]
+        set pitch [expr {round(3.78 * $dbu)}]
+        set halo [expr {round($sram_halo * $dbu)}]
+        switch [$sram getOrient] {
+            R270 {
+                # The turned SRAM's pins face west, one per 11.24 um, so one column of flops takes them,
+                # each in the row at its pin.
+                set x [expr {[[$sram getBBox] xMin] - $halo - $width}]
+                set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+                set y [expr {[$core yMin] + (($pin_y - [$core yMin]) / $pitch) * $pitch}]
+            }
+            MX {
+                set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site) * $site}]
+                set y [expr {[[$sram getBBox] yMax] + $halo + ($bit % 2) * $pitch}]
+                set y [expr {[$core yMin] + (($y - [$core yMin] + $pitch - 1) / $pitch) * $pitch}]
+            }
+            default {
+                set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site) * $site}]
+                set y [expr {$first_row_y - ($bit % 2) * $pitch}]
+                set y [expr {[$core yMin] + (($y - [$core yMin]) / $pitch) * $pitch}]
+            }
+        }
         set row [row_at $y]
         if {$row eq ""} {
             error "no row at [expr {$y / double($dbu)}] um under [$sram getName]"
@@ -278,8 +320,9 @@ puts $report [format "cell area       %.0f um2" $cell_area]
 puts $report [format "SRAM area       %.0f um2" $sram_area]
 puts $report [format "core area       %.0f um2" $core_area]
 puts $report [format "utilization     %.2f %%" $utilization]
-puts $report [format "row gap         %.1f um" $row_gap]
-puts $report [format "lane band       %.1f um" [expr {$lane_band_top - $core_y0}]]
+puts $report [format "middle gap      %.1f um" $middle_gap]
+puts $report [format "south gap       %.1f um" $south_gap]
+puts $report [format "lane band       %.1f um" [expr {$lane_band_top - $lane_band_bottom}]]
 close $report
 puts [format "starting utilization %.2f%% (%d scan flops, cell area %.0f um2)" $utilization $swapped $cell_area]
 

@@ -31,11 +31,17 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # SRAM grid
 # The SRAM supply pins run upright on Metal4 and VDD! covers only the lowest 38 um, so the Metal5 straps
 # repeat every 30 um from 5 um up, which puts a VDD strap across VDD! and every strap across VSS! and VDDARRAY!.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -starts_with POWER -grid_over_boundary
+define_pdn_grid -name sram -macro -cells $sram_master -orient {R0 MX} -voltage_domains CORE -starts_with POWER -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_strap_width -spacing $sram_strap_spacing \
     -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# Turned SRAM
+# Its supply pins run east to west on Metal4, under the TopMetal1 straps, so via stacks join them where
+# they cross.
+define_pdn_grid -name sram_turned -macro -cells $sram_master -orient R270 -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid sram_turned -layers {Metal4 TopMetal1}
 
 pdngen
 check_power_grid -net VDD -floorplanning

@@ -43,31 +43,61 @@ foreach inst [$block getInsts] {
 puts "kept $read_nets SRAM read nets unbuffered"
 
 # Gap blockages
-# The gaps between the SRAMs of the two rows of three carry every bus between the lane band and the rows
-# above, over 2,000 nets across the lowest row alone. Cells placed in the gaps took the tracks that these
-# buses need, and global routing overflowed there, so the gaps are kept free of cells.
-set sram_rows {}
+# The inner gaps of the middle row carry the LUM buses down to the lane band, so they are kept free of
+# cells. The other gaps are open to cells: nothing crosses the north row, and only the port nets cross
+# the south row.
+set middle_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master && [$inst getOrient] eq "R0"} {
+        set box [$inst getBBox]
+        dict lappend middle_boxes [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
+    }
+}
+set middle_row_y [tcl::mathfunc::min {*}[dict keys $middle_boxes]]
+set boxes [lsort -integer -index 0 [dict get $middle_boxes $middle_row_y]]
+for {set index 1} {$index < [llength $boxes]} {incr index} {
+    set blockage [odb::dbBlockage_create $block [lindex $boxes [expr {$index - 1}] 1] $middle_row_y \
+        [lindex $boxes $index 0] [lindex $boxes $index 2]]
+    $blockage setMaxDensity 0
+}
+
+# North-east pocket
+# The pocket between LUM2 and the turned LUM3 takes two whole lanes in a fence. Any other logic there
+# talks to the lane band across the middle row, whose gaps then run out of vertical tracks.
+set core [$block getCoreArea]
+set lum_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
         set box [$inst getBBox]
-        dict lappend sram_rows [$box yMin] [list [$box xMin] [$box xMax] [$box yMax]]
-    }
-}
-set core [$block getCoreArea]
-foreach {row_y boxes} $sram_rows {
-    if {[llength $boxes] != 3} {
-        continue
-    }
-    set left [$core xMin]
-    foreach box [concat [lsort -integer -index 0 $boxes] [list [list [$core xMax] 0 0]]] {
-        lassign $box box_x0 box_x1 row_top
-        if {$box_x0 > $left} {
-            set blockage [odb::dbBlockage_create $block $left $row_y $box_x0 [lindex $boxes 0 2]]
-            $blockage setMaxDensity 0
+        if {[$inst getOrient] eq "R270"} {
+            set turned_box $box
+        } elseif {[$box yMax] == [$core yMax]} {
+            lappend lum_boxes [$box xMax]
         }
-        set left $box_x1
+        if {[$inst getOrient] eq "R0" && [$box yMax] < [$core yMax]} {
+            set middle_top [$box yMax]
+        }
     }
 }
+set halo [expr {round($sram_halo * $dbu)}]
+set pocket_x0 [expr {[tcl::mathfunc::max {*}$lum_boxes] + $halo}]
+set pocket_x1 [expr {[$turned_box xMin] - $halo - round(20 * $dbu)}]
+set pocket_y0 [expr {$middle_top + $halo}]
+set pocket_y1 [$core yMax]
+set region [odb::dbRegion_create $block pocket]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1
+set group [odb::dbGroup_create $region pocket_lanes]
+set members 0
+foreach inst [$block getInsts] {
+    if {[regexp {^g_lane\[(\d+)\]\.} [string map {\\ {}} [$inst getName]] -> lane] && $lane in $pocket_lanes} {
+        $group addInst $inst
+        incr members
+    }
+}
+puts [format "pocket fence (%.1f, %.1f) to (%.1f, %.1f) um with %d cells of lanes %s" \
+    [expr {$pocket_x0 / double($dbu)}] [expr {$pocket_y0 / double($dbu)}] [expr {$pocket_x1 / double($dbu)}] \
+    [expr {$pocket_y1 / double($dbu)}] $members $pocket_lanes]
 
 # First global placement
 set_opt_config {*}$::env(PNR_REPAIR_OPTIONS)

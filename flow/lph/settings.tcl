@@ -25,18 +25,19 @@ set dont_use {
 }
 
 # Floorplan
-# From the first full synthesis: 1,144,208 um2 of cells and 8,896 flops, 1,289,476 um2 after the scan swap.
-# At 62% that makes a 3,117 x 1,559 um die, whose core is 51 um narrower than the LUM row of four. Until the
-# arrangement is settled, the outline is the smallest 2:1 die that holds the row with 20 um between the
-# SRAMs, at 53% utilization.
-set die_width 3230.0
-set die_height 1615.0
+# The outline was fixed at RTL freeze: 1,280,865 um2 of cells at 62% of the core outside the ten SRAMs, on a
+# die twice as wide as tall. Its core is 3,082.7 um wide, too narrow for a LUM row of four, so LUM3 is
+# turned into the north-east corner and the lowest row is flipped against the south edge to face the lane
+# band.
+set die_width 3112.7
+set die_height 1556.4
 set core_margin 15.0
 set site CoreSite
 set target_utilization 62.0
 
-# SRAM rows, west to east, and the wrapper instance behind each name
-set lum_row {LUM0 LUM1 LUM2 LUM3}
+# SRAM rows, west to east, the turned SRAM, and the wrapper instance behind each name
+set lum_row {LUM0 LUM1 LUM2}
+set turned_sram LUM3
 set middle_row {LBA0 AGE0 LBA1}
 set lowest_row {LBB0 AGE1 LBB1}
 set sram_wrappers {
@@ -51,10 +52,14 @@ set sram_wrappers {
     LBB0 u_line_buffer.g_bank[1].g_half[0].u_sram
     LBB1 u_line_buffer.g_bank[1].g_half[1].u_sram
 }
-set lum_gap 20.0
 set sram_halo 10.0
-set sram_channel 90.0
-set side_gap 150.0
+set lum_gap 20.0
+set north_channel 40.0
+set turned_channel 40.0
+# The lanes whose whole logic is fenced into the pocket between LUM2 and LUM3
+set pocket_lanes {12 13}
+# South pins keep out of the SRAM halos, so that each wire runs straight north in its gap.
+set pin_inset 10.0
 
 # Tracks on the cells' grid
 set track_x_pitch 0.48
@@ -63,8 +68,6 @@ set track_y_pitch 0.42
 # Pins
 set south_pin_layer Metal4
 set side_pin_layer Metal3
-set lane_pin_pitch 3.84
-set control_pin_pitch 1.92
 set chain_pin_pitch 1.68
 
 # Scan
@@ -87,7 +90,7 @@ set sram_strap_offset 5.0
 
 # Placement
 set signal_layers Metal2-Metal5
-set place_density 0.70
+set place_density 0.80
 # No layer holds back capacity in the global route, because the buses through the SRAM gaps need nearly
 # every vertical track there.
 set route_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
