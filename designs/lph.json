@@ -61,6 +61,7 @@
       "+test=traffic",
       "+test=traffic +seed=2",
       "+test=traffic +seed=3",
+      "+test=traffic +test_mode=1",
       "+test=r2_latency",
       "+test=r3_params",
       "+test=r4_slots",

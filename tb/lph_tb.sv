@@ -102,6 +102,17 @@ module lph_tb;
   logic                 chain_e_overflow;
   logic [8:0]           scan_out;
 
+  // A run with +test_mode=1 holds test_mode high, which opens every clock gate and takes the resets
+  // straight from the pins. scan_en stays low because on the stitched netlist it selects every flop's
+  // scan input.
+  logic                 test_mode = 1'b0;
+
+  initial begin
+    int value;
+    if ($value$plusargs("test_mode=%d", value))
+      test_mode = value != 0;
+  end
+
   lph dut (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -133,7 +144,7 @@ module lph_tb;
     .chain_e_index    (chain_e_index),
     .chain_e_overflow (chain_e_overflow),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_in          (9'd0),
     .scan_out         (scan_out)
   );
@@ -419,6 +430,26 @@ module lph_tb;
     end
   end
 
+  // Chain register at the release of rst_n. In test_mode the pin resets it directly, so it loads at the
+  // first clk edge, and otherwise the reset synchroniser holds it at 0 for two edges.
+  task automatic check_chain_release();
+    logic [7:0] west;
+    logic [7:0] expected;
+    int held;
+
+    held = test_mode ? 0 : 2;
+    for (int clock_edge = 0; clock_edge < 4; clock_edge++) begin
+      @(posedge clk);
+      west = {chain_w_strobe, chain_w_slot, chain_w_index + 3'd1, chain_w_overflow};
+      @(negedge clk);
+      expected = (clock_edge < held) ? 8'd0 : west;
+      if ({chain_e_strobe, chain_e_slot, chain_e_index, chain_e_overflow} !== expected)
+        fail($sformatf("clk edge %0d after the release of rst_n (test_mode %b): chain_e %b_%03b_%03b_%b, expected %b_%03b_%03b_%b",
+                       clock_edge + 1, test_mode, chain_e_strobe, chain_e_slot, chain_e_index, chain_e_overflow,
+                       expected[7], expected[6:4], expected[3:1], expected[0]));
+    end
+  endtask
+
   // pixel stream
   line_end_t line_end_entry;
   int line_end_epoch = 0;
@@ -560,6 +591,9 @@ module lph_tb;
       #3;
     end
     rst_n = 1'b1;
+    fork
+      check_chain_release();
+    join_none
     repeat (4) @(negedge cfg_clk);
     @(negedge clk);
     running = 1'b1;
@@ -646,8 +680,8 @@ module lph_tb;
     end
     if (latency_lines > 0)
       $display("FIGURE latency_cycles %0d", latency_max);
-    $display("[%s] %0d beats, %0d code words in %0d lines, %0d register accesses, %0d cycles",
-             test_name, accepted_beats, word_index, lines_out, register_accesses, cycle);
+    $display("[%s] %0d beats, %0d code words in %0d lines, %0d register accesses, %0d cycles, test_mode %b",
+             test_name, accepted_beats, word_index, lines_out, register_accesses, cycle, test_mode);
     if (errors == 0)
       $display("BENCH PASS");
     else
