@@ -206,3 +206,4 @@ FORCE:
 include mk/array.mk
 include mk/checks.mk
 include mk/equiv.mk
+include mk/handoff.mk

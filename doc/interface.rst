@@ -404,15 +404,15 @@ Conflicts).
      - Sticky flags, a written 1 clears a flag. ``OVERFLOW`` is set for a line with a block that fit
        no slot, ``SHORT_LINE`` for a line closed early, ``NO_SOL`` for a beat dropped with no line
        open. ``CORE_RESET`` is set in every cycle in which the register side sees the core in reset,
-       so it cannot be cleared until the core is out of reset. A flag is set at the latest 16 cycles
-       after its event
+       so it cannot be cleared until the core is out of reset. A flag is set at the latest 16
+       ``cfg_clk`` cycles after its event
    * - ``INFO``
      - ``INDEX`` is ``chain_w_index``. ``CORE_IN_RESET`` is 1 while the register side sees the core
        in reset. ``UPDATE_BUSY`` is 1 while a parameter set waits to be sent or is in transfer.
        ``FILL_BUSY`` is 1 from the acknowledge of ``COEF_FILL`` until its last word is written
    * - ``LINE_COUNT``
      - Lines scheduled since the core's reset, wrapping at 2\ :sup:`32`. It follows the core at the
-       latest 16 cycles after each line has been scheduled
+       latest 16 ``cfg_clk`` cycles after each line has been scheduled
    * - ``COEF_FILL``
      - A write starts a fill, which writes ``WORD`` to all 1,024 addresses of every coefficient SRAM,
        so every element gets the same ``lum`` and ``aging``

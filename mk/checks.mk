@@ -37,3 +37,12 @@ check_liberty: $(FLAT_INPUTS) $(LIBERTY_VIEWS) scripts/compare_liberty.tcl
 	LIBERTY_CORNER=verdict $(call layout,scripts/compare_liberty.tcl,$(FLAT_BUILD)/liberty_verdict.log) || status=1; \
 	test -s $(FLAT_BUILD)/liberty_verdict.rpt || echo "no verdict, see $(FLAT_BUILD)/liberty_verdict.log"; \
 	cat $(FLAT_BUILD)/liberty_verdict.rpt; exit $$status
+
+# DRC of the block's layout with the kit's extra rules, on a copy of the layout
+.PHONY: drc-extra
+
+drc-extra: build/lph/final/lph.gds build/lph/final/lph.def
+	mkdir -p build/drc_extra
+	cp build/lph/final/lph.gds build/lph/final/lph.def build/drc_extra/
+	sha256sum build/drc_extra/lph.gds
+	signoff run signoff/lph_extra_rules.toml --only drc -j 1 --out build/signoff/lph.extra_drc
