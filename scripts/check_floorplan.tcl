@@ -218,16 +218,24 @@ check [expr {$middle_y0 - $lowest_y1 >= $least_lane_band}] [format "lane band of
 # Pocket fence
 set pocket_cells 0
 set pocket_outside 0
+set fence_boxes {}
 foreach region [$block getRegions] {
     foreach box [$region getBoundaries] {
-        set fence [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lappend fence_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
 }
 foreach inst [$block getInsts] {
     if {[regexp {^g_lane\[(\d+)\]\.} [plain [$inst getName]] -> lane] && $lane in $pocket_lanes} {
         incr pocket_cells
-        lassign [$inst getLocation] x y
-        if {![info exists fence] || $x < [lindex $fence 0] || $y < [lindex $fence 1] || $x > [lindex $fence 2] || $y > [lindex $fence 3]} {
+        set box [$inst getBBox]
+        set inside 0
+        foreach fence $fence_boxes {
+            lassign $fence x0 y0 x1 y1
+            if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+                set inside 1
+            }
+        }
+        if {!$inside} {
             incr pocket_outside
         }
     }

@@ -49,13 +49,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental
 set_opt_config {*}$::env(PNR_REPAIR_OPTIONS)
-repair_design
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
 
 # The outputs stand at their budget since the tree, and counted as short of the margin they would stop
 # the repair before it reaches the paths between registers.
 set_false_path -setup -to [all_outputs]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_path_exceptions -setup -to [all_outputs]
+repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 foreach inst $standing {

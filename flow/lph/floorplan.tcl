@@ -300,6 +300,80 @@ foreach sram $srams {
 }
 puts "placed $captured capture registers at their SRAM pins"
 
+# Output registers
+# A south output must leave the block within 1.31 ns of its register's clock, and the pins no longer
+# stand under their lanes, so each output register is fixed in its pin's gap, in the rows just above the
+# south edge and as near its pin as the rows allow. The scan outputs are left to the chain ends.
+proc row_under {x y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y && [$box xMin] <= $x && $x <= [$box xMax]} {
+            return $row
+        }
+    }
+    return ""
+}
+
+set outputs {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$pin_box yMin] != [[$block getDieArea] yMin]} {
+        continue
+    }
+    lappend outputs [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $bterm]
+}
+set site [expr {round(0.48 * $dbu)}]
+set row_pitch [expr {round(3.78 * $dbu)}]
+set first_row_y [$core yMin]
+set reach [expr {round(40 * $dbu)}]
+set next_free {}
+set registered 0
+set unregistered {}
+foreach entry [lsort -integer -index 0 $outputs] {
+    lassign $entry pin_x bterm
+    set driver ""
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || [[$driver getInst] getMaster] ne $scan_master || [[$driver getMTerm] getName] ne "Q"} {
+        lappend unregistered [$bterm getName]
+        continue
+    }
+    set flop [$driver getInst]
+    set width [[$flop getMaster] getWidth]
+    set target [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site) * $site}]
+    set done 0
+    for {set level 0} {$level < 24 && !$done} {incr level} {
+        set free [expr {[dict exists $next_free $level] ? [dict get $next_free $level] : 0}]
+        set y [expr {$first_row_y + $level * $row_pitch}]
+        set row [row_under $pin_x $y]
+        if {$row eq ""} {
+            continue
+        }
+        set row_box [$row getBBox]
+        set x [expr {min(max($target, $free), [$row_box xMax] - $width)}]
+        set x [expr {max($x, [$row_box xMin])}]
+        set x [expr {[$core xMin] + (($x - [$core xMin]) / $site) * $site}]
+        if {$x >= $free && $x >= [$row_box xMin] && abs($x - $target) <= $reach} {
+            $flop setOrient [$row getOrient]
+            $flop setLocation $x $y
+            $flop setPlacementStatus FIRM
+            dict set next_free $level [expr {$x + $width}]
+            incr registered
+            set done 1
+        }
+    }
+    if {!$done} {
+        error "no room for the output register of [$bterm getName] near its pin"
+    }
+}
+puts "placed $registered output registers at their pins; outputs without a register of their own: [llength $unregistered] ($unregistered)"
+
 # Starting utilization
 set cell_area 0.0
 set sram_area 0.0

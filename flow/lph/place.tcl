@@ -62,8 +62,9 @@ for {set index 1} {$index < [llength $boxes]} {incr index} {
 }
 
 # North-east pocket
-# The pocket between LUM2 and the turned LUM3 takes two whole lanes in a fence. Any other logic there
-# talks to the lane band across the middle row, whose gaps then run out of vertical tracks.
+# The pocket between LUM2 and the turned LUM3, with the middle row's east gap below it, takes two whole
+# lanes in a fence. Any other logic there talks to the lane band across the middle row, whose gaps then
+# run out of vertical tracks. Without the east gap the pocket alone was 87% full after placement.
 set core [$block getCoreArea]
 set lum_boxes {}
 foreach inst [$block getInsts] {
@@ -76,6 +77,10 @@ foreach inst [$block getInsts] {
         }
         if {[$inst getOrient] eq "R0" && [$box yMax] < [$core yMax]} {
             set middle_top [$box yMax]
+            set middle_bottom [$box yMin]
+            if {![info exists middle_east] || [$box xMax] > $middle_east} {
+                set middle_east [$box xMax]
+            }
         }
     }
 }
@@ -87,6 +92,7 @@ set pocket_y1 [$core yMax]
 set region [odb::dbRegion_create $block pocket]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $pocket_x0 $pocket_y0 $pocket_x1 $pocket_y1
+odb::dbBox_create $region [expr {$middle_east + $halo}] [expr {$middle_bottom - $halo}] $pocket_x1 $pocket_y0
 set group [odb::dbGroup_create $region pocket_lanes]
 set members 0
 foreach inst [$block getInsts] {
@@ -214,27 +220,35 @@ proc serpentine {units} {
 }
 
 # Chain ends
-# Each chain ends on the single flop nearest its scan_out pin, because scan_out is timed in functional
-# mode too and the spine pins are all at the east end of the south edge.
-set chain_ends {}
-for {set index 0} {$index <= $scan_clk_chains} {incr index} {
-    set domain [expr {$index == $scan_cfg_chain ? "cfg_clk" : "clk"}]
-    lassign [[$block findBTerm "scan_out\[$index\]"] getFirstPinLocation] found pin_x pin_y
+# Each chain starts on the single flop nearest its scan_in pin and ends on the single flop nearest its
+# scan_out pin. Both ports are timed in functional mode too, so these are port registers, which must
+# sit by their pins and keep to the tree's mean arrival.
+proc take_nearest_unit {pin domain} {
+    lassign [[$::block findBTerm $pin] getFirstPinLocation] found pin_x pin_y
+    set units [dict get $::units $domain]
     set best ""
     set best_distance 0
     set position 0
-    foreach unit [dict get $units $domain] {
+    foreach unit $units {
         lassign $unit x y members
-        set distance [expr {abs($x * $dbu - $pin_x) + abs($y * $dbu - $pin_y)}]
+        set distance [expr {abs($x * $::dbu - $pin_x) + abs($y * $::dbu - $pin_y)}]
         if {[llength $members] == 1 && ($best eq "" || $distance < $best_distance)} {
             set best $position
             set best_distance $distance
         }
         incr position
     }
-    dict set chain_ends $index [lindex [dict get $units $domain] $best]
-    dict set units $domain [lreplace [dict get $units $domain] $best $best]
-    puts [format "chain %d ends %.0f um from its scan_out pin" $index [expr {$best_distance / double($dbu)}]]
+    dict set ::units $domain [lreplace $units $best $best]
+    puts [format "%s takes a flop %.0f um away" $pin [expr {$best_distance / double($::dbu)}]]
+    lindex $units $best
+}
+
+set chain_starts {}
+set chain_ends {}
+for {set index 0} {$index <= $scan_clk_chains} {incr index} {
+    set domain [expr {$index == $scan_cfg_chain ? "cfg_clk" : "clk"}]
+    dict set chain_starts $index [take_nearest_unit "scan_in\[$index\]" $domain]
+    dict set chain_ends $index [take_nearest_unit "scan_out\[$index\]" $domain]
 }
 
 # The clk flops fall into vertical strips of equal flop count, one chain each, west to east.
@@ -262,7 +276,8 @@ if {[llength $chains] != $scan_clk_chains} {
 }
 lappend chains [serpentine [dict get $units cfg_clk]]
 for {set index 0} {$index < [llength $chains]} {incr index} {
-    lset chains $index [concat [lindex $chains $index] [list [dict get $chain_ends $index]]]
+    lset chains $index [concat [list [dict get $chain_starts $index]] [lindex $chains $index] \
+        [list [dict get $chain_ends $index]]]
 }
 
 # Removes a net that nothing reads any more, with its driver and whatever only fed that driver.

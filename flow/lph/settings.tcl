@@ -117,9 +117,13 @@ set antenna_margin 10
 # ECO on the routed database
 # The flow extracts with the nominal RC, while sign-off times the slow corner with 12% more capacitance.
 # On the first routed block that took 0.62 ns from the coefficient read-back path, whose weak gates drive
-# long wires, so the ECO keeps a setup margin. Hold needs only a small one.
+# long wires, so the ECO keeps a setup margin.
 set eco_setup_margin 0.7
-set eco_hold_margin 0.05
+# Sign-off extracts the fast corner with 12% less capacitance than the flow, and a scan path between the
+# pocket lanes missed hold there by 0.047 ns with a margin of 0.05 ns.
+set eco_hold_margin 0.1
+# Slew and capacitance keep 15% in hand for the 12% more capacitance of sign-off's slow extraction.
+set eco_electrical_margin 15
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
