@@ -27,7 +27,7 @@ set clock_net [$block findNet clk]
 
 # SRAM branches
 # Every SRAM gets a branch of its own: a root buffer at its clock pin, which also drives A_CLK, then a west
-# and an east buffer beside it, and a leaf buffer for each eight capture registers along the pin row. The
+# and an east buffer beside it, and a leaf buffer beside each eight capture registers along the pin edge. The
 # capture registers sit two strong stages behind A_CLK, so the SRAM clock leads them by about 0.25 ns at
 # slow and 0.12 ns at fast. Strong, lightly loaded stages are used because their delay shrinks least from
 # slow to fast, and the A_CLK wire is kept short for the same reason. The tree builder leaves the branch
@@ -60,10 +60,10 @@ proc new_buffer {master name input output x y} {
     return $inst
 }
 
-proc mean_x {insts} {
+proc mean_of {insts axis} {
     set sum 0.0
     foreach inst $insts {
-        set sum [expr {$sum + [lindex [$inst getLocation] 0]}]
+        set sum [expr {$sum + [lindex [$inst getLocation] $axis]}]
     }
     expr {$sum / [llength $insts]}
 }
@@ -75,16 +75,24 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [sram_name $inst]
-    lassign [$inst getLocation] sram_x sram_y
     set a_clk [$inst findITerm A_CLK]
-    set pin_x [lindex [$a_clk getAvgXY] 1]
+    lassign [$a_clk getAvgXY] found pin_x pin_y
+
+    # The pin edge faces south in R0, north in MX and west in R270, and the branch grows away from it.
+    switch [$inst getOrient] {
+        R0 { lassign {0 -1} out_x out_y }
+        MX { lassign {0 1} out_x out_y }
+        R270 { lassign {-1 0} out_x out_y }
+        default { error "SRAM $name in orientation [$inst getOrient] has no branch plan" }
+    }
+    set along [expr {$out_x == 0 ? 0 : 1}]
 
     set captures {}
     foreach iterm [$inst getITerms] {
         if {[regexp {^A_DOUT\[} [[$iterm getMTerm] getName]]} {
             foreach load [[$iterm getNet] getITerms] {
                 if {[$load getInst] ne $inst} {
-                    lappend captures [list [lindex [[$load getInst] getLocation] 0] [$load getInst]]
+                    lappend captures [list [lindex [[$load getInst] getLocation] $along] [$load getInst]]
                 }
             }
         }
@@ -94,13 +102,14 @@ foreach inst [$block getInsts] {
     }
     set captures [lmap entry [lsort -integer -index 0 $captures] { lindex $entry 1 }]
 
-    # Capture registers fill the two rows under the halo; the branch takes the two rows below them.
-    set leaf_y [expr {$sram_y - round($sram_halo * $dbu) - 3 * $row_height}]
-    set branch_y [expr {$leaf_y - $row_height}]
+    # Capture registers fill the two rows (or the column) outside the halo; the branch stands beyond them.
+    set reach [expr {round($sram_halo * $dbu) + 4 * $row_height}]
+    set branch_x [expr {$pin_x + $out_x * $reach}]
+    set branch_y [expr {$pin_y + $out_y * $reach}]
     set root_net [new_clock_net clknet_${name}]
     $a_clk disconnect
     $a_clk connect $root_net
-    lappend branch_cells [new_buffer $sram_branch_root clkbuf_${name}_root $clock_net $root_net $pin_x $branch_y]
+    lappend branch_cells [new_buffer $sram_branch_root clkbuf_${name}_root $clock_net $root_net $branch_x $branch_y]
 
     foreach side {west east} half [list [lrange $captures 0 31] [lrange $captures 32 63]] {
         set half_net [new_clock_net clknet_${name}_$side]
@@ -113,10 +122,12 @@ foreach inst [$block getInsts] {
                 $clock_pin disconnect
                 $clock_pin connect $leaf_net
             }
-            lappend leaves [new_buffer $sram_branch_leaf clkbuf_${name}_${side}_$group $half_net $leaf_net [mean_x $flops] $leaf_y]
+            set leaf_x [expr {[mean_of $flops 0] + $out_x * 2 * $row_height}]
+            set leaf_y [expr {[mean_of $flops 1] + $out_y * 2 * $row_height}]
+            lappend leaves [new_buffer $sram_branch_leaf clkbuf_${name}_${side}_$group $half_net $leaf_net $leaf_x $leaf_y]
         }
         lappend branch_cells {*}$leaves
-        lappend branch_cells [new_buffer $sram_branch_half clkbuf_${name}_$side $root_net $half_net $pin_x $branch_y]
+        lappend branch_cells [new_buffer $sram_branch_half clkbuf_${name}_$side $root_net $half_net $branch_x $branch_y]
     }
 }
 set_dont_touch $branch_cells
