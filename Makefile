@@ -190,12 +190,15 @@ early: $(BUILD)/place/$(DESIGN).odb array-synth
 	signoff run signoff/lph.toml --early $(BUILD)/place/$(DESIGN).def -j 4
 	signoff run signoff/lph_array.toml --early build/lph_array/synth/lph_array.v -j 4
 
-# Full sign-off of both levels from the committed sources, with the project's own checks
+# Full sign-off of both levels from the committed sources, with the project's own checks. A release
+# build passes SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
+
 signoff: finish gds views array
 	status=0; \
 	$(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop || status=1; \
-	signoff run signoff/lph.toml -j $(THREADS) || status=1; \
-	signoff run signoff/lph_array.toml -j $(THREADS) || status=1; \
+	signoff run signoff/lph.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lph_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

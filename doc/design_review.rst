@@ -163,3 +163,89 @@ Two more findings came from the layout runs rather than from the plan. Each is r
        chains ending at the flop nearest their ``scan_out`` pin, the router's repair kept from
        rebuilding broadcast logic, flat timing counted from the array's ``clk`` port.
      - run record "Array outputs: closing the block's outputs for the array", array sign-off, ``make flat_timing``
+
+Review of the 62% arrangement
+=============================
+
+The arrangement of the third attempt at the 62% outline changes the architecture, so it was reviewed
+from the requirements, the specification and a description of the floorplan alone, while the first
+layout runs on it were under way. Figures in the review are estimates from the kit's LEF and Liberty; the
+measured figures in the fix column come from the flow runs named there.
+
+.. list-table:: Findings on the 62% arrangement
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The pocket fence for lanes 12 and 13 has 120,534 µm² of rows, and the two lanes start at 82.8%
+       of it, against 69.7% for the rest of the die. After placement it was 87.2% full.
+     - High
+     - The fence also takes the middle row's east gap below the pocket: 69% full after placement,
+       and global routing reports no overflow.
+     - run record "Outline at 62% starting utilization" (3c), CI floorplan check (lanes inside the
+       fence)
+   * - A2
+     - Lanes 12 and 13 still need about 80 nets across the middle row (pins, ``AGE1`` words, codes,
+       beat parameters), which the stated reason for the pocket denied, and the east gap had no
+       blockage.
+     - Medium
+     - The specification gives the crossing nets and their path through the east gap; the fence now
+       covers that gap. The track budget counts the east gap (110 to 130 nets of 510 tracks).
+     - track budget report, run record "Outline at 62% starting utilization"
+   * - A3
+     - The 40 µm channel under the north row was estimated to hold four rows, two of them taken by the
+       capture registers, too few for the write-side registers and their hold delays.
+     - Medium
+     - None needed: the middle row snaps to the row grid so that the channel holds five rows under
+       each ``LUM`` SRAM (1,171.8 to 1,186.9 µm), and the routed block met hold.
+     - whole sign-off of ``lph`` (hold), floorplan check (channel width)
+   * - A4
+     - The spine pins no longer stand under their lanes, so an output register left in its lane's
+       column is up to 1.47 mm from its pin and misses the 1.31 ns output budget (1.43 ns).
+     - Medium
+     - Every south output register is fixed in its pin's gap in the floorplan (175 registers), and the
+       scan chains start and end at the flops nearest their pins.
+     - whole sign-off of ``lph`` (port budgets, port skew)
+   * - A5
+     - The array top must follow the pins' four clusters under each macro, or its input port paths
+       miss by up to 0.41 ns.
+     - Medium
+     - The array's floorplan places each port under the macro pin that its net reaches, so the
+       clusters carry over without a change to its scripts.
+     - whole sign-off of ``lph_array`` (port budgets), ``make flat_timing``
+   * - A6
+     - The arrangement changes the outline that the specification froze at RTL freeze.
+     - Medium
+     - Adopted as a change of the architecture, because the frozen outline missed the 62% target. The
+       specification's floorplan section, the integration notes and the array follow it, and the
+       specification's outline goal of 4.845 mm² is met.
+     - signoff goals, floorplan check
+   * - A7
+     - By the specification's definition the utilization is 61.998%, and 3,112.7 / 1,556.4 is not
+       exactly 2.
+     - Low
+     - None: this is the specification's outline. The floorplan check reports 62.00%, and the aspect
+       ratio of 1.9999 lies inside the goal's 1.999 to 2.001.
+     - floorplan check, signoff goals
+   * - A8
+     - Each orientation puts the SRAM's short ``VDD!`` fingers elsewhere, and a strap pattern kept
+       from the R0 design could miss them on the flipped row or on ``LUM3``.
+     - Low
+     - The floorplan check now requires a via of its own net on every SRAM supply finger: 2,000
+       fingers, none bare. It fails on a layout without the grid.
+     - CI floorplan check
+   * - A9
+     - The specification asked for inner gaps of 150 µm, and the middle row's are 88 µm.
+     - Low
+     - The specification sizes gaps by the track budget instead.
+     - track budget report
+   * - A10
+     - Lanes 12 and 13 leave their columns in the lane band without a stated use.
+     - Low
+     - The specification says that the placer fills that part of the band with the other logic.
+     - specification, floorplan section

@@ -718,23 +718,33 @@ therefore stand in three rows and a corner, each with its pin edge towards the l
      - MX, pins north
      - Against the south edge
 
-The lanes fill the band between the middle row and the lowest row, 472 µm high, each in its own column
-of the band. Both rows face the band, so their buses never pass between SRAMs. Only two kinds of net
-cross an SRAM row: the ``LUM`` buses, which pass the two inner gaps of the middle row (kept free of
-cells), and the 380 spine nets, which pass the gaps of the lowest row. The channel under the north row
-holds the ``LUM`` capture and pin registers, and a 128 µm channel west of ``LUM3`` holds its own. The
-pocket between ``LUM2`` and ``LUM3`` (312 × 368 µm) is fenced for the whole of lanes 12 and 13, whose
-``LUM3`` is beside it. Any other logic placed north of the middle row talks to the lane band across
-the row, and with it the middle row's gaps ran out of vertical tracks (run record "Outline at 62%
-starting utilization"). The scheduler, the readout and the register side sit in the lane band and
-the gaps of the lowest row.
+The lanes fill the band between the middle row and the lowest row, 472 µm high. Both rows face the
+band, so their buses never pass between SRAMs. Only two kinds of net cross an SRAM row in numbers:
+the ``LUM`` buses, which pass the two inner gaps of the middle row (kept free of cells), and the 380
+spine nets, which pass the gaps of the lowest row. The channel under the north row holds the ``LUM``
+capture and pin registers in five rows, and a 128 µm channel west of ``LUM3`` holds its own.
+
+The pocket between ``LUM2`` and ``LUM3`` (312 × 368 µm) and the middle row's east gap below it form an
+exclusive fence for the whole of lanes 12 and 13, whose ``LUM3`` is beside it. Any other logic placed
+north of the middle row talks to the lane band across the row, and with it the middle row's gaps ran
+out of vertical tracks (run record "Outline at 62% starting utilization"). Lanes 12 and 13 still cross
+the row with about 80 nets each way (pins, ``AGE1`` words, codes to the line buffer, beat parameters),
+which take the east gap and ``LUM3``'s channel. The other fourteen lanes, the scheduler, the readout,
+the output FIFO and the register side share the lane band and the gaps of the lowest row, where the
+placer puts them.
+
+The gaps are sized by tracks rather than by a fixed width. ``scripts/track_budget.tcl`` counts the
+nets that must pass each gap and the cell area on each side of a row, and the middle row's worst gap
+takes 158 of its 354 Metal2 and Metal4 tracks.
 
 Pins are placed as follows.
 
 * South edge, Metal4, in the four gaps of the lowest row only, at a 1.44 µm pitch and at least 10 µm
   from any SRAM: for lanes 0 to 15 from west to east, ``pix_data[8l+7:8l]`` then
   ``code_data[8l+7:8l]``, then the handshakes, tags, register port, scan and clock groups. The pins no
-  longer stand under their lane's column, so a lane's port wires run up to about 900 µm.
+  longer stand under their lanes, so every output register is fixed in its pin's gap just above the
+  south edge, and each scan chain starts and ends at the flop nearest its ``scan_in`` and ``scan_out``
+  pins.
 * West edge, Metal3: the ``chain_w_*`` inputs, at the middle height of the lane band.
 * East edge, Metal3: the ``chain_e_*`` outputs, each at the offset of its west partner.
 

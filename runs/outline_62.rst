@@ -172,9 +172,33 @@ long wires, and the clock tree stage's repair closes them (+0.054 ns setup, +0.1
 flow's slow corner). A trial on six threads then routed with no router violation and no antenna
 violation, and the ECO stage ended at +0.194 ns setup and +0.041 ns hold.
 
+c. A review of 3b found the pocket too full: 82.8% of its rows at the start, 87.2% after placement
+   (GPL-0302, the target density too low for the region). The fence now also takes the middle row's
+   east gap below the pocket, 69% after placement, and global routing reports no overflow at all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Run
+     - WNS placed (ns)
+     - WNS at global route (ns)
+     - TNS at global route (ns)
+     - Overflow
+   * - 3c, pocket and east gap fenced
+     - -0.980
+     - -0.493
+     - -4.3
+     - none reported
+
+The block's flow then took 3c with three more changes that the first whole sign-off run of 3b asked
+for (run record "Sign-off on the 62% outline"): output registers fixed at their pins, scan chains that
+start at the flop nearest their ``scan_in`` pin, and slew, capacitance and hold margins in the ECO.
+
 Decision
 --------
 
-The block takes the arrangement of attempt 3b and the outline of 3,112.7 × 1,556.4 µm (4.845 mm²) at
-62.31% starting utilization. The records of the whole sign-off runs on it follow in "Sign-off on the
+The block takes the arrangement of attempt 3c and the outline of 3,112.7 × 1,556.4 µm (4.845 mm²) at
+62.00% starting utilization by the floorplan check (62.31% in the floorplan stage, which counts the core
+as snapped to the site grid). The records of the whole sign-off runs on it follow in "Sign-off on the
 62% outline".

@@ -129,6 +129,62 @@ the placed design after repair, SRAMs excluded.
      -
      - 0
      - 1,434,096
+   * - 62% outline, lowest row facing the band, density 0.75 (attempt 3a, run record "Outline at 62% starting utilization")
+     - global route
+     - -2.339
+     - -79.6
+     - -0.660
+     - 10%
+     -
+     - 1,352,763
+   * - 62% outline, facing band, density 0.80 (attempt 3a)
+     - global route
+     - -2.450
+     - -85.3
+     - -0.689
+     - 9%
+     -
+     - 1,352,262
+   * - 62% outline, lanes 12 and 13 fenced in the pocket (attempt 3b)
+     - global route
+     - -1.168
+     - -8.7
+     - -0.680
+     - 5%, no edge short
+     -
+     - 1,348,259
+   * - 62% outline, pocket and east gap fenced (attempt 3c)
+     - global route
+     - -0.493
+     - -4.3
+     - -0.693
+     - none reported
+     -
+     - 1,349,460
+   * - 62% outline, first whole sign-off (run record "Sign-off on the 62% outline")
+     - sign-off
+     - +0.012
+     - 0
+     - -0.047
+     - 0
+     - 0
+     - 1,413,500
+   * - 62% outline, port registers at their pins, ECO margins, second whole sign-off
+     - sign-off
+     - +0.293
+     - 0
+     - +0.037
+     - 0
+     - 0
+     - 1,417,130
+   * - 62% outline, SRAM clock branches by orientation, third whole sign-off
+     - sign-off
+     - +0.228
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,419,400
 
 lph_array
 ---------

@@ -1,20 +1,20 @@
 name,figure,value
 lph,bench_latency_cycles,14
 lph,bench_line_cycles,1035
-lph,cell_area_um2,1.4341e+06
-lph,core_area_um2,3.9544e+06
-lph,die_area_um2,5.21645e+06
-lph,die_aspect,2
+lph,cell_area_um2,1.41938e+06
+lph,core_area_um2,4.69506e+06
+lph,die_area_um2,4.84461e+06
+lph,die_aspect,1.99994
 lph,excepted_endpoints,1438
 lph,exceptions,16
-lph,hold_slack_ns,0.086617
+lph,hold_slack_ns,0.058863
 lph,max_delays_ns,98.771
 lph,period_ns,8.771
-lph,power_mw,83.8397
-lph,setup_slack_ns,0.331875
+lph,power_mw,81.4686
+lph,setup_slack_ns,0.228294
 lph,synth_cells,80860
 lph,timed_endpoints,39210
-lph,wire_length_um,7.7138e+06
+lph,wire_length_um,6.14061e+06
 lph_array,bench_line_cycles,1035
 lph_array,cell_area_um2,54597.1
 lph_array,core_area_um2,587198
