@@ -260,3 +260,11 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - 0
      - 0
      - 54,597
+   * - On the 62% block's views, whole sign-off (run record "Sign-off on the 62% outline")
+     - sign-off
+     - +0.665
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 52,436

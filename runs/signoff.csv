@@ -16,16 +16,16 @@ lph,synth_cells,80860
 lph,timed_endpoints,39210
 lph,wire_length_um,6.14061e+06
 lph_array,bench_line_cycles,1035
-lph_array,cell_area_um2,54597.1
-lph_array,core_area_um2,587198
-lph_array,die_area_um2,1.62769e+07
+lph_array,cell_area_um2,52436.2
+lph_array,core_area_um2,565919
+lph_array,die_area_um2,1.51386e+07
 lph_array,excepted_endpoints,96
 lph_array,exceptions,14
-lph_array,hold_slack_ns,0.062258
+lph_array,hold_slack_ns,0.101594
 lph_array,max_delays_ns,98.771
 lph_array,period_ns,8.771
-lph_array,power_mw,254.56
-lph_array,setup_slack_ns,0.575792
+lph_array,power_mw,247.767
+lph_array,setup_slack_ns,0.664549
 lph_array,synth_cells,0
 lph_array,timed_endpoints,2284
-lph_array,wire_length_um,164135
+lph_array,wire_length_um,162360

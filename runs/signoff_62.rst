@@ -97,3 +97,61 @@ The DRC ran without the kit's extra rules, as every whole run of a design over 1
      - 5
      - 1
      - 0
+
+Surviving mutants
+-----------------
+
+The third run's mutants check caught 27 of 30 mutants (90%) and 19 of 20 in the control logic (95%,
+one more proved equivalent). The bench gained a traffic run with ``test_mode`` held high and a check of
+the chain register at the release of ``rst_n``. A copy with ``test_mode`` cut from the reset
+synchroniser fails the new run, and a copy that releases the reset one edge early fails every run, but
+neither is among signoff's mutants, and the survivors are the same as before. No test covers any of
+them. Each stands on the reasoning below, which comes from reading the RTL and from comparing every
+port, cycle by cycle, between the RTL and a mutated copy over all bench runs.
+
+- Block survivors 9 and 13, array survivor 14 (the test enable of a lane stage's clock gate stuck at 1,
+  ``scan_en`` inverted or stuck at 0 in ``scan_en | test_mode``). Each only decides whether a clock
+  gate opens in a cycle in which its functional enable is low. A lane stage register is loaded on the
+  edge after its valid bit and read only on the next edge, so an extra load in an idle cycle is never
+  used. The readout's gated registers hold or settle to the same value while the gate is shut, and its
+  lookup register is refreshed before a block's last word uses it. All ports matched between the RTL
+  and copies with these mutations over every bench run. A bench may not look inside the design, and
+  on the stitched netlist ``scan_en`` selects every flop's scan input, so no run can hold it high in
+  functional operation. The array case differs only with ``scan_en`` high and ``test_mode`` low.
+- Block survivors 1 and 102 (``count_dirty`` of the line-count sender stuck at 1 or inverted). Both
+  make the sender resend the current count whenever its toggle handshake is idle. ``LINE_COUNT`` never
+  shows a wrong value, because the snapshot is always the current count and is loaded only after the
+  previous flip has come back. A new line may wait one round trip behind a repeat, so ``LINE_COUNT``
+  follows after at most about 9.5 ``cfg_clk`` cycles (8.4 measured) instead of 4.7. The interface
+  document requires it within 16 ``cfg_clk`` cycles, so both timings are correct.
+- Array survivors 15 and 26 (bit 19 of a lane's code product, which the rounding below bit 26 drops,
+  and a settle counter that takes the same four steps from its reset value) reach no output.
+- Array control survivor 99 (the enable of ``u_lph0.u_scheduler.count_block`` inverted). With it the
+  register loads on every cycle except a block-end cycle, where it keeps what it loaded one edge
+  earlier, the block of the previous valid beat. ``count_block`` is read only in the cycle after a
+  block-end beat. The beat index rises by exactly one on every valid beat, through early start of line,
+  padding and the wrap from 1023 to 0, and after the shared core reset the first beat is 0, so the beat
+  before a block-end beat always belongs to the same block and the stale value equals the right one.
+  All six array runs pass with the mutant on. The mutants check's proof stopped at its time limit
+  without a verdict. Mutants that really change ``link_block`` or ``line_head_block`` are caught by
+  ``array_workload``.
+
+Array top
+---------
+
+The array was rebuilt on the block's new views. Its strip's TopMetal1 straps had to stop a pitch short
+of the east margin: on the narrower array one of them landed next to the margin pair, which pushed the
+VSS margin strap out of the strip and left the strip's VSS rails cut off (PSM-0069 at the power grid
+stage). The whole run, with ``--record``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS lph_array: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup was +0.665 ns at slow and hold +0.102 ns at fast, the IR drop 0.096% with each block drawing its
+own 81.47 mW, and the bench covered 98.6% of lines and 97.9% of branches. The die is 9,357.3 ×
+1,617.8 µm.
