@@ -182,6 +182,7 @@ check:
 	python3 -m docutils --halt=warning doc/interface.rst /dev/null
 	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
 	python3 -m docutils --halt=warning doc/integration.rst /dev/null
+	python3 -m docutils --halt=warning doc/release_notes.rst /dev/null
 	signoff run signoff/lph.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lph.check
 	signoff run signoff/lph_array.toml --only lock,design,bench -j 4 --out build/signoff/lph_array.check
 

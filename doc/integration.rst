@@ -3,150 +3,392 @@ Skagit-LPH integration notes
 =============================
 
 The chip places three ``lph`` macros side by side on the head-interface spine, each driving 16,384
-elements of the print bar with its own LED supply. The array top ``lph_array`` holds them as
-``u_lph0`` to ``u_lph2`` from west to east, abutted, with a strip of port buffers along the south
-edge. These notes give what the chip needs to place, power, clock and time the macro. The port
-behaviour is specified in the Skagit-LPH interface document.
+elements of the print bar with its own LED supply. The project's array top ``lph_array`` holds them as
+``u_lph0`` to ``u_lph2`` from west to east, abutted, above a strip of port buffers, and we use it as the
+chip's stand-in for every figure at the top level. The port behaviour is specified in the Skagit-LPH
+interface document.
+
+All figures below are for the layout of the 62% outline at commit f7247ee, whose whole sign-off runs
+are recorded in the run record "Sign-off on the 62% outline". Each table names the run that gave it.
 
 
 Placement and abutment
 ======================
 
-All three instances are placed in the same orientation (R0), edge to edge with no gap, ``u_lph0`` at
-the west end. Each macro is an estimated 3,423 × 1,711 µm, so the row of three is about 10,270 µm
-wide. The final outline is fixed at RTL freeze from the measured cell area and stays within 7 mm² a
-macro at a 2:1 aspect ratio.
+The macro is 3,112.7 × 1,556.4 µm (4.845 mm²), with its origin at the south-west corner. It is placed
+in R0 only, so that the spine pins face south and every east chain pin faces the west chain pin of the
+next instance. Instances abut west to east at a pitch of exactly one macro width. The chain pins of
+two neighbours then touch, and each chain net between them is a joint from pin to pin on Metal3.
 
-The chain ports line up across the joint. Every ``chain_e_*`` pin of an instance sits at the same
-height as the matching ``chain_w_*`` pin of its east neighbour, so an abutted pair is joined by a
-short straight Metal3 wire. The array's own ``chain_w_*`` inputs enter ``u_lph0`` from the west and
-its ``chain_e_*`` outputs leave ``u_lph2`` to the east.
+In ``lph_array`` the instances stand at x = 9.6, 3,122.3 and 6,235.0 µm, all at y = 61.44 µm.
 
-.. list-table:: Pins and layers
+.. list-table:: Outline of ``lph_array``
    :header-rows: 1
-   :widths: 16 14 70
+   :widths: 30 46 24
+
+   * - Quantity
+     - Derivation
+     - Value (µm)
+   * - Width
+     - 3 × 3,112.7 + 2 × 9.6 side margins
+     - 9,357.3
+   * - Port strip
+     - 16 rows of 3.78 µm
+     - 60.48
+   * - Gap under the macros
+     - Keeps the top row's Metal1 rail clear of the macro's Metal1 blockage
+     - 0.96
+   * - Height
+     - 60.48 + 0.96 + 1,556.4
+     - 1,617.84
+
+The LEF blocks Metal1 to TopMetal1 over the whole outline except at the pins, so the chip may route
+over the macro on TopMetal2 only. The west and east edges abut the neighbouring instances, and the
+outer edges of the row carry the chain to the rest of the chip. Standard cells may stand right below
+the south edge, provided their Metal1 rail stays clear of the macro's Metal1 blockage. The array's side
+margins carry only the chain wires to its edge pins and one pair of TopMetal1 supply straps, and have
+no rows.
+
+Inside the macro the lowest SRAM row (``LBB0``, ``AGE1``, ``LBB1``, flipped MX) stands against the
+south edge. No wire passes under it, so the spine pins stand in four clusters, one in each gap of that
+row.
+
+
+Pins
+====
+
+.. list-table:: Pin sides and layers (LEF of the routed macro)
+   :header-rows: 1
+   :widths: 12 14 44 30
 
    * - Side
      - Layer
      - Pins
+     - Shape
    * - South
      - Metal4
-     - From west to east, for lanes 0 to 15, ``pix_data[8l+7:8l]`` then ``code_data[8l+7:8l]``, then
-       the handshakes, tags, register port, scan and clock groups
+     - The 380 spine pins, in four clusters
+     - 0.20 µm wide, 0.72 µm deep from the edge
    * - West
      - Metal3
-     - ``chain_w_strobe``, ``chain_w_slot``, ``chain_w_index``, ``chain_w_overflow``
+     - ``chain_w_*`` (8 pins)
+     - 0.72 µm deep, 0.20 µm tall
    * - East
      - Metal3
-     - ``chain_e_*``, each at the offset of its west partner
+     - ``chain_e_*`` (8 pins)
+     - 0.72 µm deep, 0.20 µm tall
    * - Top face
      - TopMetal1
-     - Vertical ``VDD`` and ``VSS`` straps over the full height
+     - ``VDD`` and ``VSS`` straps (see Power)
+     - 2.2 µm wide, vertical
 
-The macro uses Metal1 to TopMetal1 and blocks all of them in its LEF. The chip routes nothing over the
-macro below TopMetal2.
+The south pins follow the spine's order from west to east, every bus with its lowest bit first:
+
+#. For lanes *l* = 0 to 15, ``pix_data[8l]`` to ``pix_data[8l+7]``, then ``code_data[8l]`` to
+   ``code_data[8l+7]`` (256 pins).
+#. ``pix_valid``, ``pix_ready``, ``pix_sol``, ``code_valid``, ``code_ready``, ``code_sol``,
+   ``code_block[0]`` to ``[6]``, ``code_slot[0]`` to ``[2]``.
+#. ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``[15]``, ``reg_wdata[0]`` to ``[31]``, ``reg_ack``,
+   ``reg_err``, ``reg_rdata[0]`` to ``[31]``.
+#. ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[8]``, ``scan_out[0]`` to ``[8]``.
+#. ``rst_n``, ``cfg_rst_n``, ``cfg_clk``, ``clk``.
+
+Pin *n* of this order (*n* = 0 to 379) lies in cluster *c* = ⌊*n* / 112⌋, with its centre at
+x = x\ :sub:`c` + 1.44 (*n* − 112 *c*) µm, where x\ :sub:`c` is the centre of the cluster's first
+pin. For example ``clk`` is pin 379, in cluster 3, at 2,926.08 + 1.44 × 43 = 2,988.00 µm. Every south
+pin of the LEF lies exactly on this rule.
+
+.. list-table:: South pin clusters (LEF of the routed macro)
+   :header-rows: 1
+   :widths: 9 21 11 9 13 13 24
+
+   * - Cluster
+     - Gap
+     - Pins *n*
+     - Count
+     - First centre (µm)
+     - Last centre (µm)
+     - First and last pin
+   * - 0
+     - West edge to ``LBB0``
+     - 0 to 111
+     - 112
+     - 25.92
+     - 185.76
+     - ``pix_data[0]``, ``code_data[55]``
+   * - 1
+     - ``LBB0`` to ``AGE1``
+     - 112 to 223
+     - 112
+     - 992.64
+     - 1,152.48
+     - ``pix_data[56]``, ``code_data[111]``
+   * - 2
+     - ``AGE1`` to ``LBB1``
+     - 224 to 335
+     - 112
+     - 1,959.36
+     - 2,119.20
+     - ``pix_data[112]``, ``reg_rdata[11]``
+   * - 3
+     - ``LBB1`` to east edge
+     - 336 to 379
+     - 44
+     - 2,926.08
+     - 2,988.00
+     - ``reg_rdata[12]``, ``clk``
+
+Each west chain pin and its east partner are at the same height, y = 581.28 + 1.68 *k* µm at the
+centre.
+
+.. list-table:: Chain pins (LEF of the routed macro)
+   :header-rows: 1
+   :widths: 10 34 34 22
+
+   * - *k*
+     - West, input
+     - East, output
+     - y (µm)
+   * - 0
+     - ``chain_w_strobe``
+     - ``chain_e_strobe``
+     - 581.28
+   * - 1
+     - ``chain_w_slot[0]``
+     - ``chain_e_slot[0]``
+     - 582.96
+   * - 2
+     - ``chain_w_slot[1]``
+     - ``chain_e_slot[1]``
+     - 584.64
+   * - 3
+     - ``chain_w_slot[2]``
+     - ``chain_e_slot[2]``
+     - 586.32
+   * - 4
+     - ``chain_w_index[0]``
+     - ``chain_e_index[0]``
+     - 588.00
+   * - 5
+     - ``chain_w_index[1]``
+     - ``chain_e_index[1]``
+     - 589.68
+   * - 6
+     - ``chain_w_index[2]``
+     - ``chain_e_index[2]``
+     - 591.36
+   * - 7
+     - ``chain_w_overflow``
+     - ``chain_e_overflow``
+     - 593.04
+
+The array places each of its own ports under the macro pin that its net reaches, and a port shared by
+all three instances under ``u_lph1``. Its chain ports stand on its west and east edges at the height of
+the macro's chain pins plus 61.44 µm.
 
 
 Power
 =====
 
-The supply pins are the TopMetal1 straps. The chip joins them from its own horizontal TopMetal2 straps
-with vias at every crossing. Inside the macro the SRAM array supply is tied to ``VDD``, so there are
-two nets, ``VDD`` and ``VSS``.
+The supply pins are vertical TopMetal1 straps over the core, 2.2 µm wide, from about y = 14.5 µm to
+1,539 µm. Inside the macro the SRAMs' array supply is tied to ``VDD``, so there are two nets.
 
-The chip's TopMetal2 straps over the macros must keep the kit's rule TM2.bR. Where a TopMetal2 line is
-wider than 5 µm and runs beside another for more than 50 µm, the two must be at least 5 µm apart, and
-that includes straps and rings.
+.. list-table:: Supply pins (LEF of the routed macro)
+   :header-rows: 1
+   :widths: 12 24 40 24
 
-The specification's static IR-drop limit of 3% per rail is split between the levels, because their
-drops add. The macro is closed to 2% from its TopMetal1 pins inward, so the array top's grid, from its
-supply pins to the macro's pins, may drop at most 1%.
+   * - Net
+     - Straps
+     - West edges (µm)
+     - Pitch (µm)
+   * - ``VSS``
+     - 41
+     - 27.86 + 75.6 *k*, *k* = 0 to 40
+     - 75.6
+   * - ``VSS``
+     - 1, short
+     - 1,785.78, from y = 808.29 to 1,172.43 µm
+     -
+   * - ``VDD``
+     - 41
+     - 65.66 + 75.6 *k*, *k* = 0 to 40
+     - 75.6
 
+The chip joins the straps from horizontal TopMetal2 straps, with vias at every crossing. In the array
+these are 10 µm wide, ``VDD`` and ``VSS`` alternate 30 µm apart from centre to centre (20 µm
+spacing), and each net repeats every 60 µm over the whole width.
 
-Antenna protection
-==================
+Every TopMetal2 line of the chip must keep the kit's rule TM2.bR, in straps and rings too. Where a
+TopMetal2 line wider than 5 µm runs beside another for more than 50 µm, the two must be at least 5 µm
+apart. ``make check_tm2`` measured at least 20.000 µm beside each of the 54 TopMetal2 lines of the
+array's GDS, all of them wider than 5 µm.
 
-The macro's LEF abstract carries no antenna values, so a long wire in the top can break the antenna
-rule at a gate behind a macro pin while the router's antenna check passes. The array top therefore
-places an ``sg13g2_antennanp`` diode beside every macro input and beside every gate that a macro output
-drives, before global routing. The routed array has 1,156 such diodes, and a stricter copy of the kit's
-antenna deck, run on its GDS, found no marker.
+The specification's static IR-drop limit of 3% per rail is shared between the levels, because their
+drops add. The macro is closed to 2% from its TopMetal1 pins inward, so the chip's grid, from its
+supply to the macro's pins, may drop at most 1% (12 mV of 1.2 V).
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 26 12 34 28
+
+   * - Level
+     - Share
+     - Worst drop
+     - Run
+   * - Macro, from its TopMetal1 pins
+     - 2%
+     - ``VDD`` 0.131% (1.57 mV), ``VSS`` 0.085% (1.03 mV)
+     - Whole sign-off run of ``lph`` at commit f7247ee
+   * - Array grid, from its TopMetal2 pins to the macro pins
+     - 1%
+     - ``VDD`` 0.092% (1.11 mV), ``VSS`` 0.096% (1.15 mV)
+     - Whole sign-off run of ``lph_array`` at commit f7247ee
+
+One instance draws 81.47 mW at the typical corner (1.20 V, 25 °C) on the testbench's sustained
+workload, which is 81.47 / 1.2 = 67.9 mA, or 204 mA for three instances (whole sign-off run of ``lph``
+at commit f7247ee). Of this, 25.0 mW is in the SRAMs. The array draws 247.8 mW, three macros at
+81.47 mW and 3.4 mW in its own cells (whole sign-off run of ``lph_array`` at commit f7247ee). The
+sign-off gives power at the typical corner only, and its activity comes from a simulation without cell
+delays, so glitch power is left out.
 
 
 Clock
 =====
 
-``clk`` and ``cfg_clk`` enter at the south-east corner, at the east end of the south edge, which is
-where the spine's pin order puts the clock group. Inside the macro, ``clk`` has an insertion delay of
-at most 3.0 ns and a skew within 0.6 ns at every corner. The Liberty views carry this delay in their
-port timing.
+``clk`` and ``cfg_clk`` enter at the east end of the south edge (pins 379 and 378). One tree of
+``clk`` feeds the registers and the SRAM clock pins, and each SRAM's ``A_CLK`` leads its capture
+registers by 0.1 to 0.3 ns, so the earliest ``clk`` sinks are SRAM clock pins. The specification
+limits the insertion delay to 3.0 ns and the skew to 0.6 ns at every corner.
 
-The chain decides how closely the chip's tree must match the three ``clk`` pins. A hop from one
-instance's chain register to the next uses at most 2.11 ns in the sending macro and 4.01 ns in the
-receiving one, 6.12 ns in all, against 8.51 ns of usable cycle. The remaining 2.39 ns covers the
-difference between the two instances' clock arrivals, including the derate on both macro trees. Hold
-on the hop has a smaller reserve (0.56 ns at fast in the routed array), so the chip should still feed
-neighbouring ``clk`` pins within about 0.2 ns of each other.
-
-
-Port budgets at the array top
-=============================
-
-The specification's limits apply at the array's ports. The macro's own budgets count from the mean
-clock arrival at its registers, but the array top has no registers, so its sign-off counts its port
-budgets from its ``clk`` port. The macro's insertion delay (2.05 ns at slow) and the array's clock trunk
-(0.84 ns) then come before every output, and the macro's outputs are closed against a budget that leaves
-them 1.31 ns from their registers' clock to the pin. Inputs are the other way round. The late clock
-inside the macro gives their setup room and takes it from their hold, so the array pads its inputs with
-delay cells.
-
-.. list-table:: Budgets seen from the top, ``func`` at the slow corner
+.. list-table:: Insertion delay and skew, ``func``
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 10 10 18 18 12 16 16
 
-   * - Path
-     - At the array's ports (ns)
-     - Outside the macro's pins (ns)
-     - Inside the macro (ns)
-   * - Pixel and code inputs
-     - 3.5
-     - 3.75
-     - 4.76
-   * - Pixel, code and scan outputs
-     - 3.9
-     - 7.2
-     - 1.31
-   * - Chain in at the west edge
-     - 3.1
-     - 4.5
-     - 4.01
-   * - Chain out at the east edge
-     - 3.1
-     - 6.4
-     - 2.11
-   * - Register port, ``cfg_clk``
-     - 20
-     - 20
-     - 19.74
+   * - Clock
+     - Corner
+     - Liberty, earliest to latest sink (ns)
+     - ``make check_clock``, earliest to latest sink (ns)
+     - Skew, ``make check_clock`` (ns)
+     - Mean register arrival, ``make check_clock`` (ns)
+     - Mean arrival, sign-off (ns)
+   * - ``clk``
+     - slow
+     - 1.534 to 2.088
+     - 1.607 to 2.160
+     - 0.554
+     - 1.917
+     - 2.068
+   * - ``clk``
+     - typ
+     - 1.025 to 1.361
+     - 1.068 to 1.404
+     - 0.336
+     - 1.250
+     - 1.334
+   * - ``clk``
+     - fast
+     - 0.724 to 0.935
+     - 0.750 to 0.961
+     - 0.211
+     - 0.860
+     - 0.913
+   * - ``cfg_clk``
+     - slow
+     - 0.579 to 0.594
+     - 0.638 to 0.654
+     - 0.016
+     - 0.649
+     - 0.680
+   * - ``cfg_clk``
+     - typ
+     - 0.383 to 0.389
+     - 0.419 to 0.426
+     - 0.006
+     - 0.422
+     - 0.442
+   * - ``cfg_clk``
+     - fast
+     - 0.268 to 0.278
+     - 0.289 to 0.300
+     - 0.010
+     - 0.293
+     - 0.308
 
-The register port was not tightened, because its paths inside the macro are far shorter than the
-19.74 ns they may use. In ``shift`` every port has 10 ns each way. The scan chains end on the flop
-nearest their ``scan_out`` pin, since ``scan_out`` is timed in ``func`` too.
+The Liberty columns are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the
+views at zero input transition. ``make check_clock`` (at commit f7247ee) drives the pin through the
+``sg13g2_buf_4`` of the block's SDC and takes each arrival as the mean of its early and late value. Its
+figures are 0.02 to 0.07 ns later than the Liberty's, with the same spread to within 1 ps. The last column is the
+mean arrival against which the whole sign-off run of ``lph`` at commit f7247ee measured the skew of
+its 718 ``clk`` and 77 ``cfg_clk`` port registers (at most 0.113 ns at slow).
 
-The project's flat timing of the array counts from the array's ``clk`` port as well, and agrees with the
-timing on the macros' views within 2 ps (run record "Array top: hold in both modes, flat timing on the sign-off's reference"). A chip that balances its tree to the
-registers inside the macros, and so feeds the array's ``clk`` port early by the array's insertion
-delay, sees the outputs with 2.6 ns more room, while the inputs' hold padding then costs as much setup.
+A clock tree tool that reads the Liberty arcs takes each ``clk`` pin as a sink with that insertion
+delay. Balanced that way, the chip's spine registers and the macro's port registers see the same edge,
+and the block's port budgets apply as they stand. The array top is not balanced. It has no registers,
+its sign-off counts every port from its own ``clk`` port, and its trunks are built short rather than
+balanced, reaching ``u_lph1`` after 0.20 ns and ``u_lph0`` after 0.71 ns at slow (final timing of the
+array, with the derate). The macro's outputs were closed tightly enough to meet the specification's
+3.9 ns even so, and the array pads the macro inputs for hold (see Hold at the boundary). The chip may
+clock the macros either way.
+
+The three ``clk`` pins must also be fed so that every chain hop closes. The hop slacks under Hold at the
+boundary already include the array's own difference between the pins. A receiving pin that the chip
+feeds later than its west neighbour's takes the difference from the hop's hold slack, and an earlier
+one from its setup slack.
 
 
-Reset sequencing
-================
+Resets
+======
 
-Both resets are asserted asynchronously and released through synchronisers inside the macro. Each must
-be held low for at least eight ``cfg_clk`` periods (320 ns) with both clocks running, and the two may
-be released in either order. The three instances share ``rst_n`` and ``cfg_rst_n`` in the array top.
+Both resets are active low, asserted asynchronously and released through a synchroniser in their own
+domain. Both clocks must run while either reset is low, and the two may be released in either order.
+The three instances share ``rst_n`` and ``cfg_rst_n`` in the array top.
 
-After power-up, each instance is brought up through its own register port.
+.. list-table:: Reset lengths
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Domain
+     - Minimum time low
+   * - ``rst_n``
+     - core, ``clk``
+     - 320 ns, which is 8 ``cfg_clk`` periods or 37 ``clk`` periods
+   * - ``cfg_rst_n``
+     - register side, ``cfg_clk``
+     - 320 ns, which is 8 ``cfg_clk`` periods or 37 ``clk`` periods
+
+The longest chain that a reset must clear is the register side noticing a core reset, 226 ns at the
+worst phase of every wait (specification, section Resets). The other 94 ns keep the requirement at the
+pins unchanged if a synchroniser is made one flop deeper.
+
+.. list-table:: Either reset alone
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - What
+     - ``rst_n`` alone
+     - ``cfg_rst_n`` alone
+   * - Pixel and code streams
+     - ``pix_ready`` and ``code_valid`` drop and lines in flight are lost. After the release
+       ``pix_ready`` rises once the core has received the parameter set sent again, at the latest 16
+       ``cfg_clk`` cycles after ``rst_n`` rises (with ``ENABLE`` = 1). The spine restarts with a
+       start-of-line beat.
+     - Streaming goes on. After the release the register side sends its reset values, so ``ENABLE``
+       becomes 0 and ``pix_ready`` stays low after the open line.
+   * - Registers
+     - Kept. ``CORE_RESET`` is set and ``INFO.CORE_IN_RESET`` reads 1.
+     - Reset values, ``STATUS`` reads 0.
+   * - Open register access
+     - A coefficient access is answered with ``reg_err``.
+     - Dropped without an acknowledge.
+   * - Coefficients
+     - Kept, no write is started or altered.
+     - Kept.
+   * - Chain outputs
+     - 0 during the reset, following their inputs again two ``clk`` cycles after the release.
+     - Unchanged.
+
+After power-up each instance is brought up through its own register port.
 
 #. Hold both resets low for the minimum time, then release them.
 #. Wait until ``INFO.CORE_IN_RESET`` and ``INFO.UPDATE_BUSY`` read 0.
@@ -157,25 +399,192 @@ After power-up, each instance is brought up through its own register port.
 #. Clear ``STATUS``, in which ``CORE_RESET`` may be set.
 #. Start each pixel stream with a start-of-line beat.
 
-A later reset of the core alone keeps the coefficients and registers, and the macro restores the
-parameters by itself. The spine must start again with a start-of-line beat and discard code words
-until the next ``code_sol``. A reset of the register side alone returns the registers to their reset
-values and so clears ``ENABLE`` after the open line, after which steps 4 and 5 are repeated.
+After a later ``rst_n`` alone, the spine starts again with a start-of-line beat and discards code words
+until the next ``code_sol``. After a later ``cfg_rst_n`` alone, steps 4 and 5 are repeated. An
+instance's ``INFO.INDEX`` is valid once the instances to its west are out of reset, one ``clk`` cycle
+a hop. In ``test_mode`` the reset pins drive the flops' resets directly.
 
-The chain outputs are 0 while the core is in reset. An instance's ``INFO.INDEX`` is valid once the
-instances to its west are out of reset, one ``clk`` cycle a hop. In ``test_mode`` the reset pins act on
-the flops directly.
+The block's SDC bounds each reset pin by one ``clk`` period with the clock latency left out, and gives
+the resets no hold check, because the release is synchronised in both domains.
 
-The Liberty views hold each reset as a setup arc to the macro's clock pin, and the arc includes the
-insertion delay to the reset synchronisers (1.85 ns at slow). A reset bound that ignores clock latency
-therefore counts that delay as margin when it is timed on the views.
+
+Scan chains
+===========
+
+The macro has nine chains of ``sg13g2_sdfrbp`` flops, 8,897 flops in all. They shift at 20 MHz (50 ns)
+on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which also hold every clock gate open. No
+chain crosses between the clocks. Each chain starts at the flop nearest its ``scan_in`` pin and ends at
+the flop nearest its ``scan_out`` pin, all in cluster 3.
+
+.. list-table:: Scan chains (placement of the routed macro)
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0 to 5
+     - ``clk``
+     - 1,076 each
+     - ``scan_in[k]``, ``scan_out[k]``
+   * - 6
+     - ``clk``
+     - 1,077
+     - ``scan_in[6]``, ``scan_out[6]``
+   * - 7
+     - ``clk``
+     - 1,074
+     - ``scan_in[7]``, ``scan_out[7]``
+   * - 8
+     - ``cfg_clk``
+     - 290
+     - ``scan_in[8]``, ``scan_out[8]``
+
+In ``lph_array`` instance *i* has ``scan_in[9i+8:9i]`` and ``scan_out[9i+8:9i]``, 27 chains in all. The
+scan flush simulation passed through all 9 chains of the routed macro's netlist and all 27 of the
+array's (``make scan-flush``, ``make scan-flush-array``).
+
+
+Port budgets
+============
+
+The macro was closed against the budgets below. They count from the mean clock arrival at the
+registers, which the SDC takes through ``at_mean_arrival``. Drivers are ``sg13g2_buf_4``, and the
+loads are 20 fF on the spine and the register port and 10 fF on the chain outputs.
+
+.. list-table:: Port budgets in ``func``, external delay
+   :header-rows: 1
+   :widths: 34 20 20 26
+
+   * - Group
+     - Specification's limit (ns)
+     - Block SDC (ns)
+     - Left inside the macro at slow (ns)
+   * - Pixel, code and scan inputs
+     - 3.5
+     - 3.75
+     - 4.76
+   * - Pixel, code and scan outputs
+     - 3.9
+     - 7.2
+     - 1.31
+   * - Chain inputs (``chain_w_*``)
+     - 3.1
+     - 4.5
+     - 4.01
+   * - Chain outputs (``chain_e_*``)
+     - 3.1
+     - 6.4
+     - 2.11
+   * - Register port (``reg_*``, ``cfg_clk``)
+     - 20
+     - 20
+     - 19.74
+
+The last column is the period (8.771 ns, or 40 ns on ``cfg_clk``) less 0.26 ns of uncertainty and the
+external delay. In ``shift`` every port has 10 ns each way on the 50 ns clocks.
+
+The block's SDC is tighter than the limits for three reasons. Every array port passes a buffer of its
+own (0.18 to 0.24 ns at slow) before it reaches the macro, so the spine inputs take 0.25 ns more. The
+array has no registers and counts its budgets from its ``clk`` port, so the trunk and the macro's
+insertion delay come before every output, which leaves 1.31 ns from a register's clock to the pin.
+Both halves of a chain hop are closed separately, and at 4.5 ns each half gets 4.01 ns, so a hop needs
+at most 8.02 ns of the 8.51 ns cycle (6.12 ns with the chain outputs at 6.4 ns, which the last instance
+needs because its chain outputs are the array's). In the whole sign-off run of ``lph`` at commit
+f7247ee the worst output path uses 1.06 ns of its 1.31 ns (slack 0.251 ns at slow, ``code_data[40]``).
+
+Both SDC files take the procedure ``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``. A
+tool without that file must supply the procedure or replace those lines with its own reference. Paths
+between ``clk`` and ``cfg_clk`` are bounded by one period of the destination clock with the clock
+latency left out, and have no hold check.
+
+
+Antenna diodes
+==============
+
+The LEF carries the antenna areas of the macro's pins, but a top's antenna check sees the macro only
+through that abstract. The array therefore adds an ``sg13g2_antennanp`` diode to every net that it
+routes to a macro pin, before global routing. A diode goes in the strip's top row under each macro
+input, and one beside every gate that a macro output drives. The chain joints between abutted
+instances have no wire at the top and get none.
+
+The routed array has 1,156 diodes (final DEF of ``lph_array``). Of these, 596 sit on nets into macro
+inputs, 196 per instance and the 8 chain inputs of ``u_lph0``, and 560 on nets from macro outputs, 184
+per instance and the 8 chain outputs of ``u_lph2``. With them the whole sign-off run of ``lph_array``
+at commit f7247ee found no net that breaks an antenna rule. A chip that reaches the pins over longer
+wires should add them in the same way.
+
+
+Hold at the boundary
+====================
+
+Every port's hold budget is zero external delay, counted like the setup budgets from the mean clock
+arrival. The array counts from its own ``clk`` port instead, so an input there may change up to the
+trunk and the macro's insertion delay before the macro's registers see the edge. The array therefore
+pads its inputs with 2,408 hold buffers (final DEF of ``lph_array``). The slack that is left is the
+hold margin at the boundary. A chip whose input paths are faster than the array's, or whose clock
+reaches the macro's pin later than its own launching registers, takes the difference from it.
+
+.. list-table:: Hold slack at the boundary (ns)
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Path
+     - Slow
+     - Fast
+     - Run
+   * - Array inputs into the macros, flat
+     - 0.362
+     - 0.121
+     - ``make flat_timing``
+   * - Array inputs into the macros, on the Liberty views
+     - 0.362
+     - 0.120
+     - ``make flat_timing``
+   * - Macro outputs to the array's outputs, flat
+     - 1.400
+     - 0.564
+     - ``make flat_timing``
+   * - Chain, array west edge to ``u_lph0``
+     - 0.967
+     - 0.220
+     - ``make flat_timing``
+   * - Chain, ``u_lph0`` to ``u_lph1``
+     - 2.524
+     - 1.075
+     - ``make flat_timing``
+   * - Chain, ``u_lph1`` to ``u_lph2``
+     - 1.727
+     - 0.562
+     - ``make flat_timing``
+   * - Chain, ``u_lph2`` to array east edge
+     - 3.662
+     - 1.610
+     - ``make flat_timing``
+   * - Worst hold of the array, inputs (``reg_wdata`` into ``u_lph1``)
+     - 0.339
+     - 0.102
+     - Whole sign-off run of ``lph_array`` at commit f7247ee
+   * - Worst hold of the array, outputs (``reg_rdata`` from ``u_lph1``)
+     - 1.428
+     - 0.577
+     - Whole sign-off run of ``lph_array`` at commit f7247ee
+
+The array's sign-off times the macros on their Liberty views and gives the same figures in ``func`` and
+``shift``. At the typical corner its worst hold is 0.181 ns. Flat timing covers ``func`` only, at the
+slow and fast corners. Its worst hold anywhere in the array, paths inside the macros included, is
+0.300 ns at slow and 0.101 ns at fast, and its worst setup at slow is 0.375 ns.
+
+On the chain the tightest hold is the array's own west input at fast (0.220 ns). Between two
+instances it is 0.562 ns, from ``u_lph1`` to ``u_lph2``, and the setup slack of the same hops at slow
+is 3.677 ns and 4.475 ns.
 
 
 Hand-off views
 ==============
 
-The views below are built by make from the routed database. Until the macro is signed off they come
-from the best routed database, and the README says which.
+The views are built by make from the routed database.
 
 .. list-table:: Views
    :header-rows: 1
@@ -185,17 +594,17 @@ from the best routed database, and the README says which.
      - Content
      - Corners and modes
    * - GDS
-     - Full layout of the macro, cells and SRAMs merged
+     - Full layout of the macro, cells, fill and SRAMs merged
      -
    * - LEF
-     - Outline, pins with their layers, antenna areas, blockages from Metal1 to TopMetal1
+     - Outline, pins with their layers and antenna areas, blockages from Metal1 to TopMetal1
      -
    * - Netlist
-     - Verilog of the routed macro, scan chains stitched
+     - Verilog of the routed macro with its scan chains, fill left out and its 33 antenna diodes kept
      -
    * - SPEF
-     - Parasitics of the routed macro, for flat timing of the array top
-     -
+     - Parasitics of the routed macro from the sign-off's extraction, for flat timing of a top
+     - Slow, typical, fast
    * - SDC
      - The block's constraints
      - ``func``, ``shift``
@@ -204,5 +613,26 @@ from the best routed database, and the README says which.
      - Slow (1.08 V, 125 °C), typical (1.20 V, 25 °C), fast (1.32 V, −40 °C)
 
 The Liberty port timing must stay within 50 ps of the routed macro's on a three-instance abutted top.
-This is checked by timing the array top twice, once with the Liberty views and once flat with every
-instance's netlist and SPEF, and comparing each port path.
+``make check_liberty`` times the array both ways, on the Liberty views and flat with every instance's
+netlist and SPEF, and compares each port path. Its largest difference was 33.3 ps, on a chain hop
+into ``u_lph1`` at slow, and no figure was over the limit at any corner.
+
+
+What was not checked
+====================
+
+* DRC of the macro with the kit's extra rules. The whole sign-off run leaves them out for a design of
+  over 10,000 cells, and ``make drc-extra``, which runs them on a copy of the same GDS, is not part of
+  these notes. Density was checked at neither level.
+* The SRAMs inside DRC and LVS, which treat the kit's ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` as a black
+  box. The array's DRC and LVS treat ``lph`` as a black box, which passed in its own run.
+* Equivalence with ``scan_en`` and ``test_mode`` other than 0. The scan outputs were not compared. The
+  scan path is covered by the scan flush simulation instead.
+* Dynamic IR drop and electromigration. Both IR figures are static, with ideal supplies at the pins of
+  their level.
+* Power at the slow and fast corners, and glitch power at any corner.
+* A chip clock tree. Only the array's short trunks were timed, and the margins above assume a chip that
+  feeds the macros no later, relative to its own registers, than the array does.
+* Drivers and loads other than the ``sg13g2_buf_4`` and the 10 fF and 20 fF of the SDC.
+* The fast corner with an SRAM model at −40 °C. The kit's fast SRAM model is characterised at −55 °C
+  and is used with the fast cells at −40 °C.

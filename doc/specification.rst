@@ -638,11 +638,13 @@ In ``shift`` every port has 10 ns each way on the 50 ns clocks. The scan ports c
 in ``func``, and each scan chain ends on the flop nearest its ``scan_out`` pin.
 
 The outputs are closed far tighter than the limits, because the array top has no registers of its own.
-Its sign-off counts its port budgets from its ``clk`` port, so the array's clock trunk (0.84 ns at slow)
-and the block's insertion delay (2.05 ns) come before every output of the array. With 3.9 ns outside
-and 0.26 ns of uncertainty an output leaves 4.61 ns from the array's ``clk`` port, and after the trunk,
-the insertion delay and the array's port buffer (0.19 ns) about 1.5 ns remain from a register's clock
-to its pin. The block's SDC asks 1.31 ns. The chain outputs of the last instance are the array's, with
+Its sign-off counts its port budgets from its ``clk`` port, so the array's clock trunk (up to 0.71 ns at
+slow, to an outer instance) and the block's insertion delay (a mean of 2.07 ns at its registers) come
+before every output of the array. With 3.9 ns outside and 0.26 ns of uncertainty an output leaves
+4.61 ns from the array's ``clk`` port, and after the trunk, the insertion delay and the array's port
+buffer (0.19 ns) about 1.6 ns remain from a register's clock to its pin. The block's SDC asks 1.31 ns.
+These figures are those of the whole sign-off runs on the 62% outline; the budget was set on the first
+array layout, whose trunk took 0.84 ns. The chain outputs of the last instance are the array's, with
 3.1 ns outside, which leaves them 2.11 ns.
 
 The block's SDC is tighter than the specification's limits in two places. In the array top every
