@@ -93,7 +93,7 @@ picture: runs/$(DESIGN)_place.png
 runs/$(DESIGN)_place.png: $(BUILD)/place/$(DESIGN).odb $(FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_FILE=$(BUILD)/place/$(DESIGN).png \
 	  openroad -no_init -no_splash -exit $(FLOW)/image.tcl > $(BUILD)/place/image.log 2>&1
-	convert $(BUILD)/place/$(DESIGN).png -colors 8 $@
+	convert $(BUILD)/place/$(DESIGN).png -colors 8 -define png:exclude-chunks=date,time $@
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(BUILD)/place/$(DESIGN).odb
@@ -161,7 +161,7 @@ $(BUILD)/views/$(DESIGN)_%.lib: $(BUILD)/final/$(DESIGN).odb $(FLOW)/views.tcl $
 runs/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb $(FLOW)/image.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_FILE=$(BUILD)/final/$(DESIGN).png \
 	  openroad -no_init -no_splash -exit $(FLOW)/image.tcl > $(BUILD)/final/image.log 2>&1
-	convert $(BUILD)/final/$(DESIGN).png -colors 8 $@
+	convert $(BUILD)/final/$(DESIGN).png -colors 8 -define png:exclude-chunks=date,time $@
 
 # Clock tree targets of the routed layout at every corner
 check_clock: $(BUILD)/final/$(DESIGN).odb

@@ -113,7 +113,7 @@ array-picture: runs/$(ARRAY).png
 
 runs/$(ARRAY).png: $(ARRAY_BUILD)/final/$(ARRAY).gds $(ARRAY_FLOW)/image.py
 	$(PYTHON_EXE) $(ARRAY_FLOW)/image.py $< $(ARRAY_BUILD)/final/$(ARRAY).png > $(ARRAY_BUILD)/final/image.log 2>&1
-	convert $(ARRAY_BUILD)/final/$(ARRAY).png -colors 8 $@
+	convert $(ARRAY_BUILD)/final/$(ARRAY).png -colors 8 -define png:exclude-chunks=date,time $@
 
 # TopMetal2 wide-line spacing on the array's GDS
 check_tm2: $(ARRAY_BUILD)/final/$(ARRAY).gds
