@@ -24,14 +24,17 @@ Sign-off
      - SIGNOFF PASS, 30 checks
      - Whole ``signoff run`` on the block's views of that build (run record "Sign-off on the 62% outline")
 
-The release build runs ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of the release
-commit, with an empty build folder, and its outcome is recorded in run record "Release 1.0 build".
+The release commit is 150e95d. From a clean checkout of it, with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels and gave SIGNOFF PASS at both with
+``--release`` (30 checks for ``lph`` and 31 for ``lph_array``, each with its record compared), and
+every own check passed. The rebuild gave the same synthesized netlist, DEF and GDS as the build of
+commit f7247ee (run record "Release 1.0 build").
 
 The project's own checks passed on the build of commit f7247ee: floorplan, clock tree at three
 corners, scan flush of the block and of the array, equivalence of the synthesized and routed netlists,
 TopMetal2 spacing, flat timing of the array, the Liberty views against the routed macro, and the
 four-state reset check. DRC with the kit's extra rules, which the whole runs leave out above 10,000
-cells, runs on the release GDS with ``make drc-extra``, and its outcome is in the same run record.
+cells, passed on the release GDS with ``make drc-extra`` (0 errors, run record "Release 1.0 build").
 
 Hand-off views
 ==============
@@ -40,9 +43,11 @@ Hand-off views
 whole sign-off run, and ``make handoff-check`` reads it back (see the integration notes, section
 Hand-off views). On the build of commit f7247ee all twelve slack figures of the read-back (two modes,
 three corners, setup and hold) equalled the sign-off run's, and the netlist is the one proved equal
-to the RTL. The checksums below are those of that build.
+to the RTL. The release build of commit 150e95d gave the same files and the same read-back, and the
+checksums below are those of the release build. The SPEF files of the two builds differ in their
+``*DATE`` line alone.
 
-.. list-table:: Package of commit f7247ee's build
+.. list-table:: Package of the release build
    :header-rows: 1
    :widths: 16 30 54
 
@@ -69,13 +74,13 @@ to the RTL. The checksums below are those of that build.
      - ``5dcf9c5565923a15d09c9ca117fdbce83992cdb5f48b518302e6d8c939dc2c6d``
    * - ``lph_slow.spef``
      - Sign-off parasitics, slow
-     - ``f3a6040daa8b6e4a68b42ba6dfebe66e6f428b09cda68a12599e4635de18a75d``
+     - ``99571bedfb0f61f9bc7da6815888f7c2b8a1cc100384b031009c5a5bf3350f93``
    * - ``lph_typ.spef``
      - Sign-off parasitics, typical
-     - ``3c331ccd860c8a2014c0e6581d6fb07c74b764ac609c5a7937fd347766e7391c``
+     - ``16bdfc39d1b31d28bc87ba10887b38cea527993f96c9e0f9b574ea2e76046106``
    * - ``lph_fast.spef``
      - Sign-off parasitics, fast
-     - ``a8a74c556060950b4b776c9e4a96c6b999e491ff63ab9480a8d701047e3f5642``
+     - ``e9dcde137c6b9c1fd0b24c9451a2b7e143f83a0c1c361e03b53f173c43caf113``
    * - ``lph_func.sdc``
      - Constraints, functional mode
      - ``1a61567f5acb8dd9d8042781f950f4cc87473905d6668e2295ec235c95570b10``

@@ -185,6 +185,14 @@ the placed design after repair, SRAMs excluded.
      - 0
      - 0
      - 1,419,400
+   * - Release 1.0 build from a clean checkout, ``--release`` (run record "Release 1.0 build")
+     - sign-off
+     - +0.228
+     - 0
+     - +0.059
+     - 0
+     - 0
+     - 1,419,400
 
 lph_array
 ---------
@@ -261,6 +269,14 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - 0
      - 54,597
    * - On the 62% block's views, whole sign-off (run record "Sign-off on the 62% outline")
+     - sign-off
+     - +0.665
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 52,436
+   * - Release 1.0 build from a clean checkout, ``--release``
      - sign-off
      - +0.665
      - 0

@@ -12,10 +12,10 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 block `lph` (3,112.7 × 1,556.4 µm, 62.00% starting utilization) gave SIGNOFF PASS in its third whole
 `signoff run` on that outline, the array top `lph_array` gave SIGNOFF PASS in its whole run on the
 block's new views (run record "Sign-off on the 62% outline"), and the project's own checks passed on
-the same build. The design counts as signed off once `make signoff` from a clean checkout gives
-SIGNOFF PASS at both levels with those checks passing. That release build of 1.0 is recorded in run
-record "Release 1.0 build". The chip team's reference is in `doc/integration.rst`, and the release in
-`doc/release_notes.rst`.
+the same build. **The design is signed off:** `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of the release commit 150e95d gave SIGNOFF PASS at both levels, with every own check passing
+and the same GDS, so nothing is open (run record "Release 1.0 build"). The chip team's reference is
+in `doc/integration.rst`, and the release in `doc/release_notes.rst`.
 
 ## RTL freeze
 
@@ -32,7 +32,8 @@ Every figure below comes from one build, the layout of commit f7247ee (flow and 
 committed there), and from the runs on it: the third whole sign-off run of `lph` on the 62% outline,
 the whole sign-off run of `lph_array` on it, and the project's own checks (`make check_floorplan
 check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop`) on that
-build.
+build. The release build of commit 150e95d rebuilt the same netlist, DEF and GDS and reproduced every
+sign-off figure (its record comparison passed at both levels) and every own check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +54,7 @@ build.
 | Size | about 105,000 placed cells, 1.9 mm² of cells | 80,860 cells after synthesis, 95,056 placed, 1.419 mm² | signoff size and placement |
 | Static IR drop in `lph` | 2% | 0.131% (VDD), 0.085% (VSS) | signoff ir |
 | Static IR drop at the array top | 1% | 0.096%, with 81.47 mW in each block | signoff ir, whole run of `lph_array` |
-| DRC, LVS, antennas, router checks of `lph` | none | none; DRC without the kit's extra rules, which `make drc-extra` runs on their own (outcome in run record "Release 1.0 build") | signoff drc, lvs, antenna, routing |
+| DRC, LVS, antennas, router checks of `lph` | none | none; the kit's extra rules, which the whole runs leave out, gave 0 errors in `make drc-extra` on the same GDS | signoff drc, lvs, antenna, routing; run record "Release 1.0 build" |
 | Power | | 81.47 mW on the workload at typical (19.9 mW of it in the clock tree) | signoff power |
 | Liberty against the routed macro in the array | 50 ps | 33.3 ps | `make check_liberty` |
 | Flat timing of the array | met | setup +0.375 ns, hold +0.101 ns, chain hops at least +1.002 ns setup and +0.220 ns hold | `make flat_timing` |
@@ -80,8 +81,8 @@ section Floorplan).
   reach no output. The reasoning is in run record "Sign-off on the 62% outline"; no test covers them.
 - No bench run checks the 16-cycle bounds of `LINE_COUNT` and `STATUS` themselves.
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` runs
-  them on a copy of the block's GDS, and its outcome on the release GDS is in run record "Release 1.0
-  build".
+  them on their own (about 100 minutes on one core), and they passed on the release GDS.
+- Density was checked at neither level, and the SRAMs are black boxes in DRC and LVS.
 
 ## Layout of the repository
 
