@@ -72,6 +72,12 @@ checksum (061efc05...), on one core::
 
 The SRAMs are black boxes in this deck as in every run, and density was not checked.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed from a fresh clone of commit ab2afcd with an empty ``HOME``: 15 steps in 28
+minutes, including the array's scan flush.
+
 Not checked
 -----------
 
