@@ -494,10 +494,79 @@ at most 8.02 ns of the 8.51 ns cycle (6.12 ns with the chain outputs at 6.4 ns, 
 needs because its chain outputs are the array's). In the whole sign-off run of ``lph`` at commit
 f7247ee the worst output path uses 1.06 ns of its 1.31 ns (slack 0.251 ns at slow, ``code_data[40]``).
 
-Both SDC files take the procedure ``at_mean_arrival`` from the sign-off installation's ``sdc.tcl``. A
-tool without that file must supply the procedure or replace those lines with its own reference. Paths
-between ``clk`` and ``cfg_clk`` are bounded by one period of the destination clock with the clock
-latency left out, and have no hold check.
+Paths between ``clk`` and ``cfg_clk`` are bounded by one period of the destination clock with the
+clock latency left out, and have no hold check.
+
+Constraints in the package
+--------------------------
+
+The project's SDC files take the procedure ``at_mean_arrival`` from the sign-off installation, which
+picks, at each corner, the register whose clock arrival is nearest the mean of its clock's registers
+and returns it as the ``-reference_pin`` of every port delay. We keep that procedure in the project,
+because the reference must follow the tree whenever the layout changes. The package carries the same
+constraints with the reference written out instead, one file for each mode and corner
+(``lph_func_slow.sdc`` and so on). Each is written by OpenSTA's ``write_sdc`` after the project's SDC
+has been read on the routed netlist with the sign-off parasitics of its corner, and it sources no file.
+Every statement in it equals one of the constraints that the sign-off run timed in that mode and corner,
+and loads are given in pF under the file's ``set_units`` line.
+
+A port budget counts from the reference register's clock arrival, not from the clock pin. OpenSTA
+takes the register's late arrival for an input's ``-max`` delay and its early arrival for ``-min``,
+which is how the sign-off timed the block. A timer that reads ``-reference_pin`` otherwise, or none at
+all, can add the late arrival below to each ``-max`` budget of the clock, the early one to each
+``-min`` budget, and drop the option. The router's own timer, for one, takes the early arrival for
+setup, so its ``write_sdc`` is not used for the package.
+
+.. list-table:: Clock arrival at the registers, release 1.0 (whole sign-off run of ``lph``, release build of commit 150e95d)
+   :header-rows: 1
+   :widths: 10 8 12 12 12 46
+
+   * - Clock
+     - Corner
+     - Mean (ns)
+     - Reference, early (ns)
+     - Reference, late (ns)
+     - Reference register
+   * - ``clk``
+     - slow
+     - 2.068
+     - 1.965
+     - 2.171
+     - ``u_scheduler.slot_last[0][16]$_DFFE_PP_/CLK``
+   * - ``clk``
+     - typ
+     - 1.334
+     - 1.268
+     - 1.401
+     - ``u_pixel_in.bank_peak_limit[1][4]$_DFFE_PP_/CLK``
+   * - ``clk``
+     - fast
+     - 0.913
+     - 0.867
+     - 0.959
+     - ``u_core_ctrl.coef_read_word[10]$_DFFE_PP_/CLK``
+   * - ``cfg_clk``
+     - slow
+     - 0.680
+     - 0.646
+     - 0.714
+     - ``u_cfg_regs.peak_limit[15]$_DFFE_PP1P_/CLK``
+   * - ``cfg_clk``
+     - typ
+     - 0.442
+     - 0.420
+     - 0.464
+     - ``u_cfg_regs.usage[6]$_DFFE_PP0P_/CLK``
+   * - ``cfg_clk``
+     - fast
+     - 0.308
+     - 0.292
+     - 0.323
+     - ``u_cfg_regs.line_count[21]$_DFFE_PP0P_/CLK``
+
+The figures are the same in ``func`` and ``shift``. The mean is taken midway between each register's early and late arrival, and the
+early and late values include the 5% derate. A later build has its own figures, which the manifest of
+its package lists in the same form.
 
 
 Antenna diodes
@@ -606,8 +675,8 @@ The views are built by make from the routed database.
      - Parasitics of the routed macro from the sign-off's extraction, for flat timing of a top
      - Slow, typical, fast
    * - SDC
-     - The block's constraints
-     - ``func``, ``shift``
+     - The block's constraints with the reference of each port budget written out (see Port budgets)
+     - ``func`` and ``shift``, each at slow, typical and fast
    * - Liberty
      - Timing model of the macro's ports
      - Slow (1.08 V, 125 °C), typical (1.20 V, 25 °C), fast (1.32 V, −40 °C)
@@ -616,6 +685,75 @@ The Liberty port timing must stay within 50 ps of the routed macro's on a three-
 ``make check_liberty`` times the array both ways, on the Liberty views and flat with every instance's
 netlist and SPEF, and compares each port path. Its largest difference was 33.3 ps, on a chain hop
 into ``u_lph1`` at slow, and no figure was over the limit at any corner.
+
+``make handoff`` writes the package to ``build/handoff/lph/`` with a manifest of checksums, sources and
+clock arrivals. ``make handoff-check`` reads it back without the sign-off installation. It fails when
+a package file names that installation or an SDC holds anything but SDC commands, or when a packaged
+SDC differs from the constraints that the sign-off run timed. It then times the package's netlist,
+SPEF and SDC in OpenROAD with the kit's Liberty, one session for each mode and corner, in a private
+mount where the installation's folder is empty and ``source`` is refused. Every worst slack must come
+within 5 ps of the sign-off run's, and the netlist must be the one proved equal to the RTL. On the
+release 1.0 build every figure was equal to the picosecond.
+
+.. list-table:: Read-back of the release 1.0 package, worst slack (ns)
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - Mode
+     - Corner
+     - Setup, sign-off
+     - Setup, package
+     - Hold, sign-off
+     - Hold, package
+   * - ``func``
+     - slow
+     - 0.228
+     - 0.228
+     - 0.300
+     - 0.300
+   * - ``func``
+     - typ
+     - 0.677
+     - 0.677
+     - 0.170
+     - 0.170
+   * - ``func``
+     - fast
+     - 0.909
+     - 0.909
+     - 0.084
+     - 0.084
+   * - ``shift``
+     - slow
+     - 35.546
+     - 35.546
+     - 0.249
+     - 0.249
+   * - ``shift``
+     - typ
+     - 37.215
+     - 37.215
+     - 0.130
+     - 0.130
+   * - ``shift``
+     - fast
+     - 38.119
+     - 38.119
+     - 0.059
+     - 0.059
+
+A later build is packaged by the same rules with its folders given on the command line, and the
+package keeps its file names. For the ECO build of release 1.1 this is:
+
+.. code-block:: sh
+
+   make handoff handoff-check HANDOFF_LAYOUT=build/lph_eco1/final HANDOFF_VIEWS=build/lph_eco1/views \
+     HANDOFF_SIGNOFF=build/signoff/lph_eco1 HANDOFF_EQUIV=FOLDER HANDOFF=build/handoff/lph_eco1
+
+``FOLDER`` is that of the equivalence proof of the ECO netlist (``passed`` and the netlist that it
+read). ``HANDOFF_SDC_func`` and ``HANDOFF_SDC_shift`` name other constraint files if that sign-off run
+read them. Each package has a work folder beside it (``build/handoff/lph_eco1-work``) for the written
+constraints and the read-back logs.
 
 
 What was not checked

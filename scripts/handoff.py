@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off package of a hardened block: sign-off run check, package and manifest, slack comparison."""
+"""Hand-off package of a hardened block: sign-off run check, package and manifest, read-back checks."""
 
 import argparse
 import hashlib
@@ -123,10 +123,140 @@ def package(args):
         f"{'sha256':64}  {'bytes':>10}  {'file':{width}}  source",
     ]
     lines += [f"{digest}  {size:>10}  {name:{width}}  {source}" for digest, size, name, source in rows]
+    lines += ["", "Clock arrival at the registers, from which the port budgets count (ns)", "",
+              f"{'mode':6} {'corner':6} {'clock':8} {'mean':>7} {'early':>7} {'late':>7}  reference register"]
+    for case in args.arrivals:
+        mode, corner, path = case.split(":", 2)
+        for clock, mean, pin, early, late in read_arrivals(path):
+            lines.append(f"{mode:6} {corner:6} {clock:8} {mean:7.3f} {early:7.3f} {late:7.3f}  {pin}")
     with open(os.path.join(args.out, "manifest.txt.new"), "w") as manifest:
         manifest.write("\n".join(lines) + "\n")
     os.replace(os.path.join(args.out, "manifest.txt.new"), os.path.join(args.out, "manifest.txt"))
     print(f"{args.out}: {len(rows)} files, commit {describe}, sign-off {report['verdict']}")
+
+
+def read_arrivals(path):
+    rows = []
+    try:
+        with open(path) as source:
+            for line in source:
+                clock, mean, pin, early, late = line.split()
+                rows.append((clock, float(mean), pin, float(early), float(late)))
+    except (OSError, ValueError) as error:
+        sys.exit(f"{path}: {error}")
+    if not rows:
+        sys.exit(f"{path}: no clock")
+    return rows
+
+
+# Statements of an SDC file, continuation lines joined and blanks collapsed, comments left out
+def sdc_statements(path):
+    with open(path) as source:
+        text = source.read().replace("\\\n", " ")
+    statements = []
+    for line in text.splitlines():
+        line = " ".join(line.split())
+        if line and not line.startswith("#"):
+            statements.append(line)
+    return statements
+
+
+SDC_COMMANDS = {
+    "all_clocks", "all_inputs", "all_outputs", "all_registers", "create_clock", "create_generated_clock",
+    "current_design", "current_instance", "group_path", "set_case_analysis", "set_clock_gating_check",
+    "set_clock_groups", "set_clock_latency", "set_clock_sense", "set_clock_transition", "set_clock_uncertainty",
+    "set_data_check", "set_disable_timing", "set_drive", "set_driving_cell", "set_false_path", "set_fanout_load",
+    "set_ideal_latency", "set_ideal_network", "set_ideal_transition", "set_input_delay", "set_input_transition",
+    "set_load", "set_logic_dc", "set_logic_one", "set_logic_zero", "set_max_capacitance", "set_max_delay",
+    "set_max_fanout", "set_max_time_borrow", "set_max_transition", "set_min_capacitance", "set_min_delay",
+    "set_min_pulse_width", "set_multicycle_path", "set_operating_conditions", "set_output_delay",
+    "set_propagated_clock", "set_resistance", "set_sense", "set_timing_derate", "set_units",
+    "set_wire_load_min_block_size", "set_wire_load_mode", "set_wire_load_model", "set_wire_load_selection_group",
+}
+
+
+# Package files that name the sign-off installation, and SDC statements that are not SDC commands
+def check_standalone(args):
+    failures = []
+    names = sorted(os.listdir(args.package))
+    for name in names:
+        path = os.path.join(args.package, name)
+        with open(path, "rb") as source:
+            tail = b""
+            for block in iter(lambda: source.read(1 << 22), b""):
+                for hidden in args.hidden:
+                    if hidden.encode() in tail + block:
+                        failures.append(f"{name} names {hidden}")
+                tail = block[-256:]
+        if name.endswith(".sdc"):
+            for statement in sdc_statements(path):
+                command = statement.split()[0]
+                if command not in SDC_COMMANDS:
+                    failures.append(f"{name}: '{statement[:80]}' is not an SDC command")
+    sdc_count = sum(name.endswith(".sdc") for name in names)
+    if not sdc_count:
+        failures.append(f"{args.package} holds no SDC")
+    if failures:
+        print(f"{args.package} does not stand alone:", file=sys.stderr)
+        for failure in sorted(set(failures)):
+            print(f"  {failure}", file=sys.stderr)
+        sys.exit(1)
+    print(f"{args.package}: {len(names)} files name no {' or '.join(args.hidden)}, "
+          f"and its {sdc_count} SDC files hold only SDC commands")
+
+
+# A load's value and the rest of its statement
+def split_load(statement):
+    words = statement.split()
+    at = words.index("-pin_load") + 1 if "-pin_load" in words else 1
+    return float(words[at]), " ".join(words[:at] + words[at + 1:])
+
+
+# Packaged constraints against those that the sign-off run read in the same mode and corner
+def check_constraints(args):
+    failures = 0
+    for case in args.cases:
+        mode, corner, path = case.split(":", 2)
+        timed = os.path.join(args.signoff, "timing", mode, corner, "effective.sdc")
+        if not os.path.isfile(timed) or not os.path.isfile(path):
+            print(f"{mode:6} {corner:16} {path} or {timed} is missing  FAIL")
+            failures += 1
+            continue
+        packaged = [line for line in sdc_statements(path) if not line.startswith("set_units ")]
+        expected = sdc_statements(timed)
+
+        # Loads may be written in another capacitance unit than the sign-off's, but in one unit throughout.
+        loads = {}
+        for side, statements in (("packaged", packaged), ("expected", expected)):
+            for statement in statements:
+                if statement.startswith("set_load "):
+                    value, rest = split_load(statement)
+                    loads.setdefault(rest, {})[side] = value
+        ratios = {round(pair["expected"] / pair["packaged"], 6) for pair in loads.values()
+                  if len(pair) == 2 and pair["packaged"]}
+        scale = ratios.pop() if len(ratios) == 1 and ratios <= {1.0, 1000.0} else None
+        wrong_loads = [rest for rest, pair in loads.items() if len(pair) != 2 or scale is None
+                       or abs(pair["packaged"] * scale - pair["expected"]) > 1e-6 * max(1.0, pair["expected"])]
+
+        others = [line for line in packaged if not line.startswith("set_load ")]
+        wanted = [line for line in expected if not line.startswith("set_load ")]
+        extra = sorted(set(others) - set(wanted))
+        missing = sorted(set(wanted) - set(others))
+        if len(others) != len(set(others)) or len(wanted) != len(set(wanted)):
+            extra.append("(a statement appears twice)")
+        differences = len(extra) + len(missing) + len(wrong_loads)
+        verdict = "  FAIL" if differences else ""
+        failures += bool(differences)
+        print(f"{mode:6} {corner:16} {len(packaged):5} statements, {differences} differ from {timed}{verdict}")
+        for line in extra[:3]:
+            print(f"    only in the package: {line[:160]}")
+        for line in missing[:3]:
+            print(f"    only in the sign-off: {line[:160]}")
+        for line in wrong_loads[:3]:
+            print(f"    load differs: {line[:160]}")
+    if failures:
+        sys.exit(f"{failures} packaged SDC files differ from the constraints that the sign-off run timed")
+    print("every packaged SDC holds the constraints that the sign-off run timed")
 
 
 def read_figures(path):
@@ -200,8 +330,19 @@ package_parser.add_argument("--design", required=True)
 package_parser.add_argument("--out", required=True)
 package_parser.add_argument("--report", required=True)
 package_parser.add_argument("--layout", required=True)
+package_parser.add_argument("--arrivals", nargs="+", required=True, help="MODE:CORNER:ARRIVALS")
 package_parser.add_argument("files", nargs="+", help="NAME=SOURCE")
 package_parser.set_defaults(action=package)
+
+standalone_parser = commands.add_parser("standalone")
+standalone_parser.add_argument("--hidden", nargs="+", required=True)
+standalone_parser.add_argument("--package", required=True)
+standalone_parser.set_defaults(action=check_standalone)
+
+constraints_parser = commands.add_parser("constraints")
+constraints_parser.add_argument("--signoff", required=True, help="the sign-off run's folder")
+constraints_parser.add_argument("cases", nargs="+", help="MODE:CORNER:SDC")
+constraints_parser.set_defaults(action=check_constraints)
 
 compare_parser = commands.add_parser("compare")
 compare_parser.add_argument("--report", required=True)

@@ -26,16 +26,24 @@ foreach lib $libs {
 read_verilog $package/$design.v
 link_design $design
 
-# Parasitics and constraints
-# The SDC takes its port budgets from the mean clock arrival at the registers, which needs the wire delays,
-# so the parasitics are read before it. They are read again after it, because a load set once arrivals
-# were asked for is timed wrongly until then.
-set spef $package/${design}_$corner.spef
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc $package/${design}_$mode.sdc
-set_propagated_clock [all_clocks]
-read_spef $spef
+# Constraints and parasitics
+# The package's SDC must stand alone, so this session sees no sign-off installation and refuses any
+# file that the SDC would source or include.
+foreach folder [split $::env(HANDOFF_HIDDEN)] {
+    if {[llength [glob -nocomplain -directory $folder *]]} {
+        error "$folder can be read from this session"
+    }
+}
+rename ::source ::handoff_source
+rename ::include ::handoff_include
+proc ::source {args} { error "the SDC sources [lindex $args end]" }
+proc ::include {args} { error "the SDC includes [lindex $args end]" }
+read_sdc $package/${design}_${mode}_$corner.sdc
+rename ::source {}
+rename ::include {}
+rename ::handoff_source ::source
+rename ::handoff_include ::include
+read_spef $package/${design}_$corner.spef
 
 # Parasitics coverage
 # A driver without parasitics is allowed only where its net has no load (unused flop outputs, unread
