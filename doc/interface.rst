@@ -340,7 +340,7 @@ follows.
 
    * - Access
      - ``reg_ack`` high after
-   * - Registers 0x0000 to 0x0008 (a ``COEF_FILL`` write excepted), unmapped addresses, and
+   * - Registers 0x0000 to 0x0009 (a ``COEF_FILL`` write excepted), unmapped addresses, and
        coefficient accesses refused because the core is in reset
      - Edge 1
    * - ``COEF`` read or write, ``COEF_FILL`` write, with no fill running
@@ -360,14 +360,15 @@ writes and for refused accesses.
    * - Access
      - ``reg_err``
      - Effect
-   * - Unmapped address (0x0009 to 0x3FFF, 0x8000 to 0xFFFF, and 0x6000 to 0x7FFF with 8 lanes)
+   * - Unmapped address (0x000A to 0x3FFF, 0x8000 to 0xFFFF, 0x6000 to 0x7FFF with 8 lanes, and
+       0x0009 in design version 1)
      - 1
      - None, ``reg_rdata`` 0
    * - ``COEF`` or ``COEF_FILL`` while the register side sees the core in reset, or when the core
        enters reset before the access is answered
      - 1
      - None, ``reg_rdata`` 0 (see Resets for a write already performed)
-   * - Write to ``ID``, ``INFO`` or ``LINE_COUNT``
+   * - Write to ``ID``, ``INFO``, ``LINE_COUNT`` or ``OVERFLOW_LINES``
      - 0
      - None
    * - Read of ``COEF_FILL``
@@ -378,7 +379,10 @@ writes and for refused accesses.
 Registers
 =========
 
-Addresses, bit positions and reset values are in the register map of the specification. Parameter
+Addresses, bit positions and reset values are in the register map of the specification. Design
+version 2 (release 1.1) adds ``OVERFLOW_LINES`` at 0x0009, whose ``COUNT`` field resets to 0, and
+reads ``VERSION`` = 0x02. In design version 1 (release 1.0) address 0x0009 is unmapped and answers
+with ``reg_err``. Everything else is the same in both versions. Parameter
 registers read back the value last written, which the core receives shortly after the write (see
 Conflicts).
 
@@ -389,7 +393,7 @@ Conflicts).
    * - Register
      - Behaviour
    * - ``ID``
-     - ``PART`` = 0x4C50, ``LANES`` = 16 or 8, ``VERSION`` = 0x01
+     - ``PART`` = 0x4C50, ``LANES`` = 16 or 8, ``VERSION`` = 0x02 (0x01 in design version 1)
    * - ``CTRL``
      - ``ENABLE`` lets the block accept lines (see Pixel stream). ``SLOTS`` is the slot count minus
        one, used from the next line that starts after the core has received it
@@ -413,6 +417,11 @@ Conflicts).
    * - ``LINE_COUNT``
      - Lines scheduled since the core's reset, wrapping at 2\ :sup:`32`. It follows the core at the
        latest 16 ``cfg_clk`` cycles after each line has been scheduled
+   * - ``OVERFLOW_LINES``
+     - Lines that set ``STATUS.OVERFLOW`` since the core's reset, wrapping at 2\ :sup:`16`, in bits
+       15:0. Bits 31:16 read 0. Both counts come over from the core in one transfer, so it follows
+       the core within the same 16 ``cfg_clk`` cycles as ``LINE_COUNT``, and the two read after the
+       stream has stopped count the same lines. Design version 2 only
    * - ``COEF_FILL``
      - A write starts a fill, which writes ``WORD`` to all 1,024 addresses of every coefficient SRAM,
        so every element gets the same ``lum`` and ``aging``
@@ -497,7 +506,7 @@ Core reset alone
    * - Register port
      - Keeps working. ``CORE_IN_RESET`` reads 1 and ``CORE_RESET`` is set. ``UPDATE_BUSY`` stays 1 until
        the core has taken the set sent after its release. Registers keep their values, and the core
-       ends up with them. ``LINE_COUNT`` reads 0 once the core has its new set.
+       ends up with them. ``LINE_COUNT`` and ``OVERFLOW_LINES`` read 0 once the core has its new set.
    * - Chain
      - ``chain_e_*`` are 0 during the reset and follow their inputs again two ``clk`` cycles after the
        release.
@@ -516,8 +525,9 @@ Register side reset alone
    * - Register port
      - ``reg_ack`` is low during the reset and for at least two cycles after it. An open access gets
        no acknowledge. A ``reg_req`` still high after the release is taken as a new access. All
-       registers return to their reset values and ``STATUS`` reads 0. ``LINE_COUNT`` reads 0 until the
-       core's count arrives, at the latest 24 cycles after the release.
+       registers return to their reset values and ``STATUS`` reads 0. ``LINE_COUNT`` and
+       ``OVERFLOW_LINES`` read 0 until the core's counts arrive, at the latest 24 cycles after the
+       release.
    * - Pixel and code streams
      - Streaming goes on with the core's current parameter set. After the release the register side
        sends its reset values, so ``ENABLE`` becomes 0: the open line completes, and then
@@ -570,9 +580,9 @@ Reset in mid-transfer
    * - Status event
      - Reported or lost (free). No other flag is set, and ``CORE_RESET`` is set.
      - ``STATUS`` reads 0. The event is reported after the release or lost (free).
-   * - Line count
-     - ``LINE_COUNT`` reads 0 once the core has its new set.
-     - ``LINE_COUNT`` reads 0, then the core's count.
+   * - Line counts
+     - ``LINE_COUNT`` and ``OVERFLOW_LINES`` read 0 once the core has its new set.
+     - ``LINE_COUNT`` and ``OVERFLOW_LINES`` read 0, then the core's counts.
 
 Accesses during and after a reset
 ---------------------------------
