@@ -51,3 +51,8 @@ write_layout_netlist = NETLIST_STAGE=$(1) NETLIST_FILE=$(2) \
 
 # $(call scan_simulate,TOP,FILES,ARGUMENTS,LOG): the kit's cell models run without their timing
 scan_simulate = $(SIM_TOOL) sim -nospecify --threads 1 --build-threads 1 --seed 1 --top $(1) -f $(2) -f $(3) > $(4) 2>&1
+
+# $(call bench_binary,TOP,FILES,INCLUDE,FOLDER): a bench as one binary in the simulator's two-state mode,
+# for runs too long for four states
+bench_binary = $(SIM_TOOL) verilate --binary --timing -Wno-fatal -O2 --top-module $(1) -I$(3) -Mdir $(4) \
+  -o V$(1) $(2) > $(4)/build.log 2>&1
