@@ -95,9 +95,11 @@ runs/$(DESIGN)_place.png: $(BUILD)/place/$(DESIGN).odb $(FLOW)/image.tcl
 	  openroad -no_init -no_splash -exit $(FLOW)/image.tcl > $(BUILD)/place/image.log 2>&1
 	convert $(BUILD)/place/$(DESIGN).png -colors 8 -define png:exclude-chunks=date,time $@
 
-# Floorplan and scan targets of the placed design
-check_floorplan: $(BUILD)/place/$(DESIGN).odb
-	CHECK_DEF=$(BUILD)/place/$(DESIGN).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets of the placed design, or of a later stage's
+CHECK_FLOORPLAN_STAGE ?= place
+
+check_floorplan: $(BUILD)/$(CHECK_FLOORPLAN_STAGE)/$(DESIGN).odb
+	CHECK_DEF=$(BUILD)/$(CHECK_FLOORPLAN_STAGE)/$(DESIGN).def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Clock trees and timing repair on them
 cts: $(BUILD)/cts/$(DESIGN).odb
@@ -164,16 +166,18 @@ runs/$(DESIGN).png: $(BUILD)/final/$(DESIGN).odb $(FLOW)/image.tcl
 	convert $(BUILD)/final/$(DESIGN).png -colors 8 -define png:exclude-chunks=date,time $@
 
 # Clock tree targets of the routed layout at every corner
+CHECK_CLOCK_LOGS ?= $(BUILD)/final
+
 check_clock: $(BUILD)/final/$(DESIGN).odb
 	@status=0; for corner in slow typ fast; do \
 	  CHECK_CORNER=$$corner openroad -no_init -no_splash -exit scripts/check_clock_tree.tcl \
-	    > $(BUILD)/final/check_clock_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|clock tree check)|registers, arrival|^Error' $(BUILD)/final/check_clock_$$corner.log; \
+	    > $(CHECK_CLOCK_LOGS)/check_clock_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|clock tree check)|registers, arrival|^Error' $(CHECK_CLOCK_LOGS)/check_clock_$$corner.log; \
 	done; exit $$status
 
 # Project checks: the README's test command
 # Generated files, elaboration at both lane counts, documents, and signoff's lock, design, bench,
-# coverage and mutants groups of both levels.
+# coverage and mutants groups of both levels, for release 1.0 and for the patched copy of release 1.1.
 check:
 	python3 scripts/regmap.py --check
 	python3 model/make_cases.py --check
@@ -185,6 +189,9 @@ check:
 	python3 -m docutils --halt=warning doc/release_notes.rst /dev/null
 	signoff run signoff/lph.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lph.check
 	signoff run signoff/lph_array.toml --only lock,design,bench -j 4 --out build/signoff/lph_array.check
+	$(MAKE) eco-src
+	signoff run signoff/lph_eco1.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lph_eco1.check
+	signoff run signoff/lph_array_eco1.toml --only lock,design,bench -j 4 --out build/signoff/lph_array_eco1.check
 
 # Constraints of every mode on the placed block and on the array's synthesized netlist
 early: $(BUILD)/place/$(DESIGN).odb array-synth
@@ -211,3 +218,5 @@ include mk/array.mk
 include mk/checks.mk
 include mk/equiv.mk
 include mk/handoff.mk
+include mk/eco.mk
+include mk/eco_checks.mk

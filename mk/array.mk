@@ -6,7 +6,8 @@ include tools/array.mk
 array_saved_goal := $(.DEFAULT_GOAL)
 
 # $(call design_files,NAME): RTL files in order, from the design description
-design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/$(1).json'))['files']))")
+DESIGN_DESCRIPTIONS ?= designs
+design_files = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_DESCRIPTIONS)/$(1).json'))['files']))")
 
 ARRAY := lph_array
 ARRAY_BUILD := build/$(ARRAY)
@@ -116,13 +117,17 @@ runs/$(ARRAY).png: $(ARRAY_BUILD)/final/$(ARRAY).gds $(ARRAY_FLOW)/image.py
 	convert $(ARRAY_BUILD)/final/$(ARRAY).png -colors 8 -define png:exclude-chunks=date,time $@
 
 # TopMetal2 wide-line spacing on the array's GDS
-check_tm2: $(ARRAY_BUILD)/final/$(ARRAY).gds
-	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< --report $(ARRAY_BUILD)/final/tm2_spacing.lyrdb
+TM2_GDS ?= $(ARRAY_BUILD)/final/$(ARRAY).gds
+TM2_REPORT ?= $(ARRAY_BUILD)/final/tm2_spacing.lyrdb
+
+check_tm2: $(TM2_GDS)
+	$(PYTHON_EXE) scripts/check_tm2_spacing.py $< --report $(TM2_REPORT)
 
 # Four-state reset check
 # The kit's functional SRAM model and its cell models stand in for the macros and the clock gate.
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-XPROP_BUILD := build/xprop
+XPROP_BUILD ?= build/xprop
+XPROP_TESTS ?= tests/xprop
 XPROP_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -132,7 +137,7 @@ xprop: xprop-lph xprop-$(ARRAY)
 
 xprop-%: FORCE
 	@mkdir -p $(XPROP_BUILD)
-	$(call simulate_four_state,$*_xprop_tb,$(XPROP_BUILD)/$*.log,$(XPROP_MODELS) $(call design_files,$*) tests/xprop/$*_xprop_tb.sv) \
+	$(call simulate_four_state,$*_xprop_tb,$(XPROP_BUILD)/$*.log,$(XPROP_MODELS) $(call design_files,$*) $(XPROP_TESTS)/$*_xprop_tb.sv) \
 	  || { tail -20 $(XPROP_BUILD)/$*.log; exit 1; }
 	@tail -1 $(XPROP_BUILD)/$*.log
 

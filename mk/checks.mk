@@ -1,10 +1,13 @@
 # Flat timing of the array and the block's Liberty views against its layout
 
 FLAT_BUILD := build/flat
-FLAT_INPUTS := $(FLAT_BUILD)/lph_array.v build/lph/final/lph.odb constraints/lph_array_func.sdc
-LIBERTY_VIEWS := $(foreach corner,slow typ fast,build/lph/views/lph_$(corner).lib)
+FLAT_INPUTS := $(FLAT_BUILD)/lph_array.v $(BUILD)/final/lph.odb constraints/lph_array_func.sdc
+LIBERTY_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/views/lph_$(corner).lib)
 
 .PHONY: flat_timing check_liberty
+
+# Both scripts take the block's layout and views from BUILD_DIR, and write where FLAT_OUT names.
+flat_timing check_liberty: export FLAT_OUT = $(FLAT_BUILD)
 
 # Netlist of the routed array with its antenna diodes, which its parasitics name
 $(FLAT_BUILD)/lph_array.v: build/lph_array/final/lph_array.def flow/lph_array/write_views.tcl

@@ -81,17 +81,18 @@ SCAN_MODEL_FILES := $(SCAN_MODELS)/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $(SCAN_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SCAN_MODELS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 SCAN_BENCH := tests/scan/scan_flush_check.sv
+SCAN_CHAINS ?= $(BUILD)/place/scan_chains.rpt
 SCAN_CUT_CHAIN := 4
 
 scan-flush: $(SCAN)/passed
 
 $(SCAN)/inputs.sha: FORCE $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v
-	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(BUILD)/place/scan_chains.rpt $(SCAN_BENCH) tests/scan/scan_flush_tb.sv tests/scan/prepare.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_CUT_CHAIN))
+	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_CHAINS) $(SCAN_BENCH) tests/scan/scan_flush_tb.sv tests/scan/prepare.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_CUT_CHAIN))
 
 $(SCAN)/passed: $(SCAN)/inputs.sha
 	rm -f $@
 	mkdir -p $(SCAN)/broken
-	python3 tests/scan/prepare.py --report $(BUILD)/place/scan_chains.rpt --netlist $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v \
+	python3 tests/scan/prepare.py --report $(SCAN_CHAINS) --netlist $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v \
 	  --args $(SCAN)/chains.args --cut-chain $(SCAN_CUT_CHAIN) --cut-netlist $(SCAN)/broken/$(DESIGN).v
 	printf '%s\n' $(SCAN_MODEL_FILES) > $(SCAN)/models.f
 	{ cat $(SCAN)/models.f; printf '%s\n' $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_BENCH) tests/scan/scan_flush_tb.sv; } > $(SCAN)/flush.f
@@ -112,18 +113,19 @@ $(SCAN)/passed: $(SCAN)/inputs.sha
 # the middle instance alone, so that array chain must fail while the same chain of the outer instances passes.
 SCAN_ARRAY := build/scan_array
 SCAN_ARRAY_NETLIST := $(ARRAY_BUILD)/final/$(ARRAY).v
+SCAN_ARRAY_RTL ?= $(ARRAY_RTL)
 SCAN_ARRAY_CUT_CHAIN := 13
 
 scan-flush-array: $(SCAN_ARRAY)/passed
 
 $(SCAN_ARRAY)/inputs.sha: FORCE $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(ARRAY_BUILD)/final/$(ARRAY).def
-	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_ARRAY_NETLIST) $(BUILD)/place/scan_chains.rpt $(ARRAY_RTL) $(SCAN_BENCH) tests/scan/scan_flush_array_tb.sv tests/scan/prepare.py tests/scan/prepare_array.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_ARRAY_CUT_CHAIN))
+	$(call stamp,$(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_ARRAY_NETLIST) $(SCAN_CHAINS) $(SCAN_ARRAY_RTL) $(SCAN_BENCH) tests/scan/scan_flush_array_tb.sv tests/scan/prepare.py tests/scan/prepare_array.py tools/equiv.mk mk/equiv.mk,$(SIM_VERSION) $(SCAN_ARRAY_CUT_CHAIN))
 
 $(SCAN_ARRAY)/passed: $(SCAN_ARRAY)/inputs.sha
 	rm -f $@
 	mkdir -p $(SCAN_ARRAY)/broken
-	python3 tests/scan/prepare_array.py --report $(BUILD)/place/scan_chains.rpt --block-netlist $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v \
-	  --array-netlist $(SCAN_ARRAY_NETLIST) --rtl $(ARRAY_RTL) --args $(SCAN_ARRAY)/chains.args --map $(SCAN_ARRAY)/chains.rpt \
+	python3 tests/scan/prepare_array.py --report $(SCAN_CHAINS) --block-netlist $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v \
+	  --array-netlist $(SCAN_ARRAY_NETLIST) --rtl $(SCAN_ARRAY_RTL) --args $(SCAN_ARRAY)/chains.args --map $(SCAN_ARRAY)/chains.rpt \
 	  --cut-array-chain $(SCAN_ARRAY_CUT_CHAIN) --cut-folder $(SCAN_ARRAY)/broken
 	printf '%s\n' $(SCAN_MODEL_FILES) > $(SCAN_ARRAY)/models.f
 	{ cat $(SCAN_ARRAY)/models.f; printf '%s\n' $(EQUIV)/$(EQUIV_LAYOUT)/$(DESIGN).v $(SCAN_ARRAY_NETLIST) \

@@ -1,0 +1,58 @@
+include = "signoff/lph_array_eco1.limits.toml"
+design = "build/lph_eco1/lph_array.json"
+
+# The specification's limits give the block's plan only. The array holds three blocks and a strip of
+# port buffers, so its plan is three times the block's.
+cells = 630000
+
+# The array keeps its release netlist and layout; only the block inside it changed.
+[files]
+synth = "build/lph_array/synth/lph_array.v"
+def = "build/lph_array/final/lph_array.def"
+gds = "build/lph_array_eco1/lph_array.gds"
+
+[frozen]
+start = "build/lph_array/final/lph_array.def"
+keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "release 1.1 changes the block alone, so the array's own netlist, placement, wiring, pins and outline stay those of release 1.0"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "lph"
+lef = "build/lph_eco1/views/lph.lef"
+gds = "build/lph_eco1/final/lph.gds"
+lib = { slow = "build/lph_eco1/views/lph_slow.lib", typical = "build/lph_eco1/views/lph_typ.lib", fast = "build/lph_eco1/views/lph_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lph_array_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lph_array_shift.sdc"]
+
+# Crossings at the blocks' pins
+# The blocks are macros here, so their synchronisers are checked at the block's own level.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+reason = "both resets go straight to the blocks' reset pins, and each block releases them through its own reset synchronisers"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lph0.chain_e_index", "u_lph1.chain_e_index"]
+reason = "the instance index settles one cycle a hop after reset and then stays, and each block reads it into cfg_clk through a synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in[8], [17] and [26] feed the cfg_clk scan chains, which read them in scan shift only, while the functional constraints time every scan input against clk"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lph0.scan_out[8]", "u_lph1.scan_out[8]", "u_lph2.scan_out[8]"]
+reason = "the last flop of each block's cfg_clk scan chain drives scan_out, which carries data in scan shift only"
