@@ -187,6 +187,7 @@ check:
 	python3 -m docutils --halt=warning doc/design_review.rst /dev/null
 	python3 -m docutils --halt=warning doc/integration.rst /dev/null
 	python3 -m docutils --halt=warning doc/release_notes.rst /dev/null
+	python3 -m docutils --halt=warning doc/release_notes_1_1.rst /dev/null
 	signoff run signoff/lph.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lph.check
 	signoff run signoff/lph_array.toml --only lock,design,bench -j 4 --out build/signoff/lph_array.check
 	$(MAKE) eco-src
@@ -198,15 +199,18 @@ early: $(BUILD)/place/$(DESIGN).odb array-synth
 	signoff run signoff/lph.toml --early $(BUILD)/place/$(DESIGN).def -j 4
 	signoff run signoff/lph_array.toml --early build/lph_array/synth/lph_array.v -j 4
 
-# Full sign-off of both levels from the committed sources, with the project's own checks. A release
-# build passes SIGNOFF_FLAGS=--release.
+# Full sign-off of both levels of release 1.0 and of release 1.1 from the committed sources, with the
+# project's own checks of both builds. A release build passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
-signoff: finish gds views array
+signoff: finish gds views array eco-gds eco-views eco-chains eco-array-gds
 	status=0; \
 	$(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop || status=1; \
+	$(MAKE) -k eco-checks eco-array-def || status=1; \
 	signoff run signoff/lph.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lph_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lph_array_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:

@@ -411,39 +411,52 @@ the resets no hold check, because the release is synchronised in both domains.
 Scan chains
 ===========
 
-The macro has nine chains of ``sg13g2_sdfrbp`` flops, 8,897 flops in all. They shift at 20 MHz (50 ns)
-on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1, which also hold every clock gate open. No
-chain crosses between the clocks. Each chain starts at the flop nearest its ``scan_in`` pin and ends at
-the flop nearest its ``scan_out`` pin, all in cluster 3.
+The macro has nine chains of ``sg13g2_sdfrbp`` flops, 8,897 flops in all in release 1.0 and 8,945 in
+release 1.1. They shift at 20 MHz (50 ns) on both clocks with ``scan_en`` = 1 and ``test_mode`` = 1,
+which also hold every clock gate open. No chain crosses between the clocks. Each chain starts at the
+flop nearest its ``scan_in`` pin and ends at the flop nearest its ``scan_out`` pin, all in cluster 3.
+The ECO of release 1.1 put its 32 new ``clk`` flops into chain 5 and its 16 new ``cfg_clk`` flops into
+chain 8, each group right after the release flop nearest to it, so every chain keeps its ends.
 
-.. list-table:: Scan chains (placement of the routed macro)
+.. list-table:: Scan chains (routed macro; release 1.1 as traced by ``scripts/scan_chains.tcl``)
    :header-rows: 1
-   :widths: 16 16 16 52
+   :widths: 14 14 18 18 36
 
    * - Chain
      - Clock
-     - Flops
+     - Flops, 1.0
+     - Flops, 1.1
      - Ports
-   * - 0 to 5
+   * - 0 to 4
      - ``clk``
      - 1,076 each
+     - 1,076 each
      - ``scan_in[k]``, ``scan_out[k]``
+   * - 5
+     - ``clk``
+     - 1,076
+     - 1,108
+     - ``scan_in[5]``, ``scan_out[5]``
    * - 6
      - ``clk``
+     - 1,077
      - 1,077
      - ``scan_in[6]``, ``scan_out[6]``
    * - 7
      - ``clk``
      - 1,074
+     - 1,074
      - ``scan_in[7]``, ``scan_out[7]``
    * - 8
      - ``cfg_clk``
      - 290
+     - 306
      - ``scan_in[8]``, ``scan_out[8]``
 
 In ``lph_array`` instance *i* has ``scan_in[9i+8:9i]`` and ``scan_out[9i+8:9i]``, 27 chains in all. The
 scan flush simulation passed through all 9 chains of the routed macro's netlist and all 27 of the
-array's (``make scan-flush``, ``make scan-flush-array``).
+array's (``make scan-flush``, ``make scan-flush-array``), and the same on release 1.1 with the chain
+lengths above (``make eco-checks``).
 
 
 Port budgets

@@ -831,6 +831,9 @@ Register map
 ============
 
 The table below is generated from the register description. Bits not covered by a field read as zero
-and ignore writes. The behaviour of each register is specified in the interface document.
+and ignore writes. The behaviour of each register is specified in the interface document. The table is
+that of design version 1 (release 1.0). Design version 2 (release 1.1) adds the read-only register
+``OVERFLOW_LINES`` at 0x0009 (``COUNT`` in bits 15:0, reset 0) and reads ``ID.VERSION`` = 0x02. Its
+table is generated from the patched description into ``build/lph_eco1/src/doc/register_table.rst``.
 
 .. include:: register_table.rst

@@ -16,15 +16,20 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; print(' '.joi
 # Patched copy of the sources
 eco-src: $(ECO_SRC)/done
 
-$(ECO)/src.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(shell git ls-files $(ECO_COPY) 2>/dev/null || find $(ECO_COPY) -type f | sort))
+# The copy is redone only when what the patches touch or the generators read changes, and is built
+# beside the old one and then swapped in, so that a run reading the old copy never finds it half made.
+ECO_SOURCES := rtl regs model tb tests designs scripts/regmap.py doc/specification.rst
 
-$(ECO_SRC)/done: $(ECO)/src.sha scripts/eco_design.py
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPY) $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 < $$patch || exit 1; done
-	cd $(ECO_SRC) && python3 scripts/regmap.py && python3 model/make_cases.py > /dev/null
+$(ECO)/src.sha: FORCE
+	$(call stamp,$(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_SOURCES) 2>/dev/null || find $(ECO_SOURCES) -type f | sort))
+
+$(ECO_SRC)/done: $(ECO)/src.sha
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPY) $(ECO_SRC).new/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC).new -p1 < $$patch || exit 1; done
+	cd $(ECO_SRC).new && python3 scripts/regmap.py && python3 model/make_cases.py > /dev/null
+	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	python3 scripts/eco_design.py $(ECO_SRC)/designs/lph.json $(ECO_SRC) > $(ECO)/lph.json
 	python3 scripts/eco_design.py $(ECO_SRC)/designs/lph_array.json $(ECO_SRC) > $(ECO)/lph_array.json
 	touch $@
@@ -114,7 +119,12 @@ $(ECO)/final/scan_chains.rpt: $(ECO)/final/lph.odb scripts/scan_chains.tcl
 # The array keeps its release layout and netlist, and its GDS takes the ECO'd block's.
 ECO_ARRAY := build/lph_array_eco1
 
-eco-array-gds: $(ECO_ARRAY)/lph_array.gds
+eco-array-gds: $(ECO_ARRAY)/lph_array.gds $(ECO_ARRAY)/lph_array.def
+
+# The sign-off compares the array's layout with the release's, so it reads a copy of the release DEF.
+$(ECO_ARRAY)/lph_array.def: $(ARRAY_BUILD)/final/$(ARRAY).def
+	@mkdir -p $(@D)
+	cp $< $@
 
 $(ECO_ARRAY)/lph_array.gds: $(ARRAY_BUILD)/final/$(ARRAY).def $(ECO)/final/lph.gds $(ECO)/views/lph.lef $(ARRAY_FLOW)/gds.py
 	@mkdir -p $(@D)
@@ -125,7 +135,7 @@ $(ECO_ARRAY)/lph_array.gds: $(ARRAY_BUILD)/final/$(ARRAY).def $(ECO)/final/lph.g
 
 # Wrap of OVERFLOW_LINES
 # The count wraps after 65,536 overflowing lines of at least 1,024 cycles each, about 69 million cycles,
-# which is far past the bench's budget, so the run stands on its own (about 8 minutes).
+# which is far past the bench's budget, so the run stands on its own (about 32 minutes on one core).
 ECO_WRAP := $(ECO)/wrap
 ECO_WRAP_MODELS := $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v tests/lanes/cell_stubs.sv
@@ -140,9 +150,9 @@ $(ECO_WRAP)/passed: $(ECO_WRAP)/inputs.sha
 	$(call bench_binary,lph_reset_tb,$(ECO_WRAP_MODELS) $(ECO_RTL) $(ECO_SRC)/tb/lph_reset_tb.sv,$(ECO_SRC)/tb,$(ECO_WRAP)/obj) \
 	  || { tail -n 20 $(ECO_WRAP)/obj/build.log; exit 1; }
 	$(ECO_WRAP)/obj/Vlph_reset_tb +test=overflow_wrap > $(ECO_WRAP)/run.log 2>&1 || { tail -n 5 $(ECO_WRAP)/run.log; exit 1; }
-	grep -v 'BENCH FAIL' $(ECO_WRAP)/run.log | tail -n 1 | grep -q '^BENCH PASS' || { tail -n 5 $(ECO_WRAP)/run.log; exit 1; }
-	grep -q 'BENCH FAIL' $(ECO_WRAP)/run.log && exit 1 || true
-	tail -n 3 $(ECO_WRAP)/run.log
+	! grep -q 'BENCH FAIL' $(ECO_WRAP)/run.log || { grep -m 5 'BENCH FAIL' $(ECO_WRAP)/run.log; exit 1; }
+	grep -q '^BENCH PASS' $(ECO_WRAP)/run.log || { tail -n 5 $(ECO_WRAP)/run.log; exit 1; }
+	head -n 2 $(ECO_WRAP)/run.log
 	touch $@
 
 .PHONY: eco-wrap
@@ -155,3 +165,28 @@ eco-drc-extra: $(ECO)/final/lph.gds $(ECO)/final/lph.def
 	cp $(ECO)/final/lph.gds $(ECO)/final/lph.def build/drc_extra_eco1/
 	sha256sum build/drc_extra_eco1/lph.gds
 	signoff run signoff/lph_eco1_extra_rules.toml --only drc -j 1 --out build/signoff/lph_eco1.extra_drc
+
+# Hand-off package of release 1.1: the release rules on the ECO's layout, views and sign-off run, with the
+# patches and the ECO stage among the sources that the manifest ties to the commit
+.PHONY: eco-handoff eco-handoff-check
+
+ECO_HANDOFF_SETTINGS = HANDOFF_LAYOUT=$(ECO)/final HANDOFF_VIEWS=$(ECO)/views \
+  HANDOFF_SIGNOFF=build/signoff/$(ECO_NAME) HANDOFF_EQUIV=$(ECO)/equiv/final HANDOFF=build/handoff/$(ECO_NAME) \
+  HANDOFF_SOURCES="$(HANDOFF_SOURCES) $(ECO_PATCHES) flow/$(ECO_NAME)/eco.tcl scripts/eco_patch.py"
+
+eco-handoff eco-handoff-check: eco-%:
+	$(MAKE) $(addprefix -o ,$(ECO)/final/lph.odb $(ECO)/final/lph.gds $(ECO)/views/lph.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/lph_$(corner).lib) $(ECO)/equiv/final/passed) \
+	  $(ECO_HANDOFF_SETTINGS) $*
+
+# The kit's density rules on the ECO'd block, which the whole run leaves out (signoff/pending)
+.PHONY: eco-density
+
+eco-density: $(ECO)/final/lph.gds $(ECO)/final/lph.def
+	signoff run signoff/lph_eco1_density.toml --only drc -j 4 --out build/signoff/lph_eco1.density
+
+# The array's layout is the release's own: its DEF must equal the release DEF byte for byte.
+.PHONY: eco-array-def
+
+eco-array-def: $(ECO_ARRAY)/lph_array.def
+	cmp $(ECO_ARRAY)/lph_array.def $(ARRAY_BUILD)/final/$(ARRAY).def
+	@echo "$(ECO_ARRAY)/lph_array.def is the release 1.0 array layout"

@@ -29,3 +29,19 @@ lph_array,setup_slack_ns,0.664549
 lph_array,synth_cells,0
 lph_array,timed_endpoints,2284
 lph_array,wire_length_um,162360
+lph_eco1,bench_latency_cycles,14
+lph_eco1,bench_line_cycles,1035
+lph_eco1,cell_area_um2,1.42469e+06
+lph_eco1,core_area_um2,4.69506e+06
+lph_eco1,die_area_um2,4.84461e+06
+lph_eco1,die_aspect,1.99994
+lph_eco1,excepted_endpoints,1534
+lph_eco1,exceptions,16
+lph_eco1,hold_slack_ns,0.061423
+lph_eco1,max_delays_ns,98.771
+lph_eco1,period_ns,8.771
+lph_eco1,power_mw,81.7834
+lph_eco1,setup_slack_ns,0.184243
+lph_eco1,synth_cells,81029
+lph_eco1,timed_endpoints,39434
+lph_eco1,wire_length_um,6.20101e+06

@@ -8,14 +8,16 @@ cells = 630000
 # The array keeps its release netlist and layout; only the block inside it changed.
 [files]
 synth = "build/lph_array/synth/lph_array.v"
-def = "build/lph_array/final/lph_array.def"
+def = "build/lph_array_eco1/lph_array.def"
 gds = "build/lph_array_eco1/lph_array.gds"
 
+# The sign-off refuses a start that equals the final layout, which the array's DEF does by design, so the
+# frozen check starts from the release netlist (ports, netlist, clock tree). That the DEF, and with it the
+# placement, wiring, pins and outline, is the release's own is checked byte for byte by make eco-array-def.
 [frozen]
-start = "build/lph_array/final/lph_array.def"
-keep = ["netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "release 1.1 changes the block alone, so the array's own netlist, placement, wiring, pins and outline stay those of release 1.0"
+start = "build/lph_array/final/lph_array.v"
+keep = ["ports", "netlist", "clock_tree"]
+reason = "release 1.1 changes the block alone, so the array's own netlist and clock tree stay those of release 1.0"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

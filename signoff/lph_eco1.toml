@@ -179,7 +179,6 @@ name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 # above 10,000 cells, and they passed on the routed block in the first two whole runs.
 [decks]
 extra_rules = false
-density = true
 
 # Size of the ECO, bounded from the patch's synthesized size (run record "Release 1.1, a functional ECO")
 [[goal]]
