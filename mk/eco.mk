@@ -96,9 +96,10 @@ $(ECO)/views/lph_%.lib: $(ECO)/final/lph.odb $(FLOW)/views.tcl $(SDC_FUNC)
 	@mkdir -p $(@D)
 	BUILD_DIR=$(ECO) VIEW_CORNER=$* $(call layout,$(FLOW)/views.tcl,$(@D)/$*.log)
 
-runs/$(ECO_NAME).png: $(ECO)/final/lph.odb $(FLOW)/image.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO)/final/lph.def IMAGE_FILE=$(ECO)/final/lph.png \
-	  openroad -no_init -no_splash -exit $(FLOW)/image.tcl > $(ECO)/final/image.log 2>&1
+# Picture of the ECO'd block with the ECO's cells marked in red
+runs/$(ECO_NAME).png: $(ECO)/final/lph.gds $(ECO)/eco/lph.odb flow/$(ECO_NAME)/image.py
+	$(PYTHON_EXE) flow/$(ECO_NAME)/image.py $< $(ECO)/eco/eco.rpt $(ECO)/final/lph.png > $(ECO)/final/image.log 2>&1 \
+	  || { cat $(ECO)/final/image.log; exit 1; }
 	convert $(ECO)/final/lph.png -colors 8 -define png:exclude-chunks=date,time $@
 
 eco-check_clock: $(ECO)/final/lph.odb

@@ -1,0 +1,141 @@
+Release 1.1, a functional ECO
+=============================
+
+Release 1.1 adds the read-only register ``OVERFLOW_LINES`` (0x0009, the lines that set
+``STATUS.OVERFLOW`` since the core's reset, carried in the same snapshot as ``LINE_COUNT``) and reads
+``ID.VERSION`` = 0x02. It is made as an ECO on the routed release 1.0 database, so the signed-off
+layout stays wherever the change does not reach. The 1.0 RTL, constraints and flow scripts are
+unchanged and ``make`` still rebuilds release 1.0 exactly.
+
+The patch
+---------
+
+The RTL and register description change is ``eco/01_overflow_lines.patch`` (25 lines added, 7 removed
+in four files), the bench change ``eco/02_overflow_lines_bench.patch`` and the four-state check's
+version literal ``eco/03_xprop_version.patch``. Make applies them to a copy under
+``build/lph_eco1/src``, regenerates the register package, model map and table there, and synthesizes
+the copy with the release's script and constraints: 81,029 cells, 48 registers more than 1.0.
+
+Synthesis of a slightly changed RTL maps unchanged logic differently (the first comparison by
+structure alone flagged 4,358 registers), so ``scripts/eco_patch.py`` compares the new netlist with the
+release's routed netlist by function. Registers pair by name. Every net gets a value on 4,096
+simulated patterns from the register outputs and ports, and each pair of equal values is then proved
+by SAT in Yosys (``equiv_simple``), repeated without the unproven pairs until every proof in a chunk
+stands, because the miter takes the other pairs of its chunk as given. From ``build/lph_eco1/patch.log``::
+
+    points 29977: 2 differ in simulation, 25738 alike in structure, 4220 proved equal, 17 not proved
+    registers changed 19, added 48, removed 0
+    cone nets 609: 180 alike in structure, 79 of 158 candidates proved equal to old nets
+    patch cells 305 with 1285 signal pins (scan pins of the added flops counted); release cells in the
+    replaced cones 185, antenna diodes on their nets 0
+
+The 19 changed registers are ``reg_err`` and ``reg_rdata`` bits 0 to 15, 24 and 25; the 48 added ones
+are ``u_core_ctrl.overflow_count[15:0]``, ``u_core_ctrl.count_snapshot[47:32]`` and
+``u_cfg_regs.overflow_lines[15:0]``. Random simulation alone found only the two version bits, since the
+new read decode differs at one address of 65,536: the proofs found the other 17.
+
+An early version reused release gates by their synthesis names, on the synthesized 1.0 netlist. That
+failed the sign-off's equivalence check on four ``reg_rdata`` bits, because the release's repair had
+rewired some of those gates. The patch is now taken against the routed netlist itself.
+
+The ECO stage
+-------------
+
+``flow/lph_eco1/eco.tcl`` runs on a copy of the routed 1.0 database:
+
+#. Fill comes out, and the 257 cone cells and 48 scan flops are created and wired. A new load on a
+   release output register's ``Q`` reads ``Q_N`` through an inverter of its own, so no output pin gets
+   a load.
+#. The changed registers' inputs move to the new cones, and the release cells that fed only the old
+   ones are swept with their antenna diodes (106 cells).
+#. Each new cell starts at the mean place of its connected cells, wide nets left out, and is legalized
+   with every release cell locked. 64 cells whose mean place fell inside an SRAM moved up to 380 µm to
+   the nearest free site.
+#. New loads of wide release nets (resets, decoded selects) move to the nearest buffered copy with room
+   under the fanout limit of 8 (57 pins).
+#. The added flops go onto the nearest leaf net of their own clock with room, or onto one of eight new
+   leaf buffers (``eco1_clkbuf_*``) hung on a release branch with room. They join chain 5 (32 ``clk`` flops) and chain 8
+   (16 ``cfg_clk`` flops) right after the nearest release flop of that clock, in nearest-neighbour
+   order, and take the nearest scan enable with room.
+#. Repair of the new logic alone, with release cells and untouched nets held: 42 buffers on 31 nets
+   for fanout, 13 of the new tie cells merged, setup repair of the 16-bit overflow incrementer (which
+   missed by 0.43 ns without it) and one delay cell for hold.
+#. Incremental global and detailed routing of the touched nets: no router violation after the second
+   pass and no antenna violation.
+
+The release's own finish, GDS and view scripts then run on the result, and ``scripts/scan_chains.tcl``
+traces the chains (on the 1.0 layout it reproduces the placement report line for line).
+
+.. list-table:: Size of the ECO (``build/lph_eco1/eco/eco.rpt`` and the sign-off's frozen check)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Measured
+     - Goal in ``signoff/lph_eco1.toml``
+   * - Cells added
+     - 375
+     - 610, twice the patch's 305 synthesized cells
+   * - Cells removed
+     - 106
+     - 185, the release cells in the replaced cones
+   * - Cells moved or resized
+     - 0 and 0
+     - 0 and 0
+   * - Nets rerouted
+     - 1,143
+     - 1,285, the signal pins of the patch's cells
+
+The 375 added cells are the 257 cone cells (some resized by the repair), the 48 flops, 8 clock leaf
+buffers, 19 tie cells, the repair's 42 buffers and its delay cell. The ECO stage itself reconnected
+691 nets; the sign-off counts 1,143 with wiring changed, because the detailed router also moved
+neighbouring wires. The nets-rerouted goal is a budget rather than a bound that follows from the netlist:
+one net for each signal pin of the patch's cells.
+
+Whole runs of lph_eco1
+----------------------
+
+The first whole run, on an ECO stage that still took its patch against the synthesized 1.0 netlist,
+failed the equivalence check on four ``reg_rdata`` bits (see The patch), its frozen check on the swept
+cells and the new clock sinks, which had no exceptions yet, and the bench, which read the release's
+vectors. The bench now takes ``+cases`` to read the patched copy's own vectors, and the frozen table
+lists the 106 swept cells and the 48 new sinks (names from ``build/lph_eco1/eco/eco.rpt``) and the new
+leaf buffers (``eco1_*``). The second run passed every check but the record, and the third, with
+``--record``, wrote the record::
+
+    PASS  equiv        6 of 6 items passed, 191 s
+    PASS  frozen       6 of 6 items passed, 578 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 1032 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=81.783 period_ns=8.771 setup_slack_ns=0.18424 hold_slack_ns=0.061423 ...
+
+The third run had the density rules on and failed on them alone (next section).
+
+Density
+-------
+
+The kit's density rules ran once on the ECO'd block's GDS (``--only drc``, its own ``--out``)::
+
+    Activ      Density % = 33.54%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 18.59%  [Min = 15.00%]
+    Metal1     Density % = 34.35%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 27.07%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 30.32%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 34.40%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 11.46%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % =  5.69%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+    FAIL  drc          3 of 14 items passed, 1231 s
+
+Eleven rules fail: the global minimum of Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the
+800 µm window minimum of Metal2 (14 windows), Metal3 (1) and Metal5 (21). The cause is that the block's
+GDS carries filler cells but no Activ, poly or metal fill shapes. The SRAMs are not the cause: the
+density deck's input holds their layouts (the bit cells are in it), and only the DRC decks take them
+as black boxes. TopMetal2 is the array top's supply layer over the blocks, so the block draws none and
+only the chip's fill can meet TM2.c. The fix for the others is a fill step in the block's GDS, which
+this release does not have. The rules are listed in ``signoff/pending`` with these figures and run on
+their own in ``signoff/lph_eco1_density.toml`` (``make eco-density``), as the kit's extra rules do for
+both releases, so that they stay open under their own name while the whole run of ``lph_eco1`` judges
+the rest. Release 1.0 was never checked for
+density; its GDS has the same fill cells and no fill shapes.

@@ -8,14 +8,25 @@ and the chip places it three times, abutted, on the head-interface spine (`lph_a
 
 ![lph after routing](runs/lph.png)
 
-**Both levels pass sign-off on the 62% outline, and no item is open in `signoff/pending`.** The routed
-block `lph` (3,112.7 × 1,556.4 µm, 62.00% starting utilization) gave SIGNOFF PASS in its third whole
-`signoff run` on that outline, the array top `lph_array` gave SIGNOFF PASS in its whole run on the
-block's new views (run record "Sign-off on the 62% outline"), and the project's own checks passed on
-the same build. **The design is signed off:** `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout of the release commit 150e95d gave SIGNOFF PASS at both levels, with every own check passing
-and the same GDS, so nothing is open (run record "Release 1.0 build"). The chip team's reference is
-in `doc/integration.rst`, and the release in `doc/release_notes.rst`.
+**Release 1.0 is signed off.** The routed block `lph` (3,112.7 × 1,556.4 µm, 62.00% starting
+utilization) and the array top `lph_array` gave SIGNOFF PASS, and `make signoff SIGNOFF_FLAGS=--release`
+from a clean checkout of the release commit 150e95d gave SIGNOFF PASS at both levels with every own
+check passing (run record "Release 1.0 build").
+
+**Release 1.1 adds the register `OVERFLOW_LINES` and design version 2, as a functional ECO on the
+routed release 1.0 block** (run record "Release 1.1, a functional ECO"). The ECO added 375 cells,
+removed 106, moved none and rerouted 1,143 nets. `lph_eco1` and `lph_array_eco1` are its sign-off
+configurations. **Release 1.1 is not signed off while the kit's density rules fail on the block:**
+the GDS has no Activ or metal fill, so 11 density rules stand in `signoff/pending`, run on their own by
+`make eco-density` (the whole runs leave them out). Their figures and cause are in the open items below.
+
+![lph of release 1.1, the ECO's cells in red](runs/lph_eco1.png)
+
+The ECO's cells sit beside the register side and the core's count sender, in the gap between the
+lowest row's middle and east SRAMs and the band above it.
+
+The chip team's reference is in `doc/integration.rst`, and the releases in `doc/release_notes.rst`
+(1.0) and `doc/release_notes_1_1.rst` (1.1).
 
 ## RTL freeze
 
@@ -28,42 +39,47 @@ utilization"). From here on an RTL change needs a reason from a report, a review
 
 ## Targets and results
 
-Every figure below comes from one build, the layout of commit f7247ee (flow and constraints as
-committed there), and from the runs on it: the third whole sign-off run of `lph` on the 62% outline,
-the whole sign-off run of `lph_array` on it, and the project's own checks (`make check_floorplan
-check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop`) on that
-build. The release build of commit 150e95d rebuilt the same netlist, DEF and GDS and reproduced every
-sign-off figure (its record comparison passed at both levels) and every own check.
+The release 1.1 figures come from the ECO build of the sources as committed for release 1.1: the whole
+sign-off runs of `lph_eco1` and `lph_array_eco1` on it and the project's own checks on it (`make
+eco-checks`). The
+release 1.0 figures, given where they differ, come from the layout of commit f7247ee, the whole runs
+of `lph` and `lph_array` on it and the own checks on that build, which the release 1.0 build of commit
+150e95d reproduced.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sign-off of `lph` | SIGNOFF PASS | SIGNOFF PASS, 29 checks | whole `signoff run`, run record "Sign-off on the 62% outline" |
-| Sign-off of `lph_array` | SIGNOFF PASS | SIGNOFF PASS, 30 checks | whole `signoff run`, run record "Sign-off on the 62% outline" |
-| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.228 ns | signoff slack, extracted |
-| Hold at slow, typical and fast | 0.05 ns uncertainty | +0.059 ns (fast, shift mode), +0.084 ns (fast, func) | signoff slack |
-| Shift mode, 20 MHz on both clocks | met | met | signoff slack, mode `shift` |
-| Setup and hold of `lph_array` | as for `lph` | +0.665 ns slow, +0.102 ns fast, both modes | signoff slack, whole run |
-| Line period | 1,056 cycles at most | 1,035 cycles | `lph_tb +test=workload` |
-| Last pixel to first code | 16 cycles at most | 14 cycles | `lph_tb +test=workload` |
-| Clock insertion delay | 3.0 ns at most | 2.16 ns slow, 1.40 ns typical, 0.96 ns fast | `make check_clock` |
-| Clock skew | 0.6 ns | 0.554 ns slow, 0.336 ns typical, 0.211 ns fast | `make check_clock` |
-| SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.243 to 0.296 ns slow, 0.154 to 0.190 ns typical | `make check_clock` |
-| Port registers from the mean arrival | 0.3 ns | -0.136 to +0.061 ns slow | `make check_clock` |
-| Die | 4.845 mm², twice as wide as tall | 3,112.7 × 1,556.4 µm, 4.8446 mm², aspect 1.9999 | signoff goals |
-| Starting utilization | 62% | 62.00% | `make check_floorplan` |
-| Size | about 105,000 placed cells, 1.9 mm² of cells | 80,860 cells after synthesis, 95,056 placed, 1.419 mm² | signoff size and placement |
-| Static IR drop in `lph` | 2% | 0.131% (VDD), 0.085% (VSS) | signoff ir |
-| Static IR drop at the array top | 1% | 0.096%, with 81.47 mW in each block | signoff ir, whole run of `lph_array` |
-| DRC, LVS, antennas, router checks of `lph` | none | none; the kit's extra rules, which the whole runs leave out, gave 0 errors in `make drc-extra` on the same GDS | signoff drc, lvs, antenna, routing; run record "Release 1.0 build" |
-| Power | | 81.47 mW on the workload at typical (19.9 mW of it in the clock tree) | signoff power |
-| Liberty against the routed macro in the array | 50 ps | 33.3 ps | `make check_liberty` |
-| Flat timing of the array | met | setup +0.375 ns, hold +0.101 ns, chain hops at least +1.002 ns setup and +0.220 ns hold | `make flat_timing` |
-| TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | `make check_tm2` |
-| Testbench coverage | 90% of lines and branches | `lph` 99.7% and 98.9% (98.6% and 98.2% by its own bench), `lph_array` 98.6% and 97.9% | signoff coverage |
-| Mutants caught | 85% overall, 70% in control | `lph` 27 of 30 and 19 of 20, `lph_array` 27 of 30 and 19 of 20 | signoff mutants |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved | `make equiv` |
-| Scan | nine chains | 8 on `clk` (1,074 to 1,077 flops), 1 on `cfg_clk` (290), all flushed, and all 27 at the array's pins | `make scan-flush`, `make scan-flush-array` |
-| Four-state reset | no control output unknown after reset | 461 checks passed at each level | `make xprop` |
+| Target | Specification | Release 1.1 | Release 1.0, where different | Run |
+|---|---|---|---|---|
+| Sign-off of the block | SIGNOFF PASS | `lph_eco1`: every check passed on this layout, the record in a run of its own (run record "Release 1.1, a functional ECO") | `lph`: SIGNOFF PASS, 29 checks | whole `signoff run` |
+| Sign-off of the array | SIGNOFF PASS | `lph_array_eco1`: see run record "Release 1.1, a functional ECO" | `lph_array`: SIGNOFF PASS, 30 checks | whole `signoff run` |
+| ECO size | | 375 cells added, 106 removed, 0 moved, 0 resized, 1,143 nets rerouted | | signoff frozen |
+| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.184 ns | +0.228 ns | signoff slack, extracted |
+| Hold at slow, typical and fast | 0.05 ns uncertainty | +0.061 ns (fast, shift mode), +0.084 ns (fast, func) | +0.059 ns (fast, shift mode) | signoff slack |
+| Shift mode, 20 MHz on both clocks | met | met | | signoff slack, mode `shift` |
+| Setup and hold of the array | as for the block | see run record "Release 1.1, a functional ECO" | +0.665 ns slow, +0.102 ns fast | signoff slack, whole run |
+| Line period | 1,056 cycles at most | 1,035 cycles | | `lph_tb +test=workload` |
+| Last pixel to first code | 16 cycles at most | 14 cycles | | `lph_tb +test=workload` |
+| `LINE_COUNT`, `OVERFLOW_LINES` and `STATUS` behind the core | 16 `cfg_clk` cycles | at most 10.6 cycles, measured from the earliest port event | not measured | `lph_reset_tb +test=bounds` |
+| Wrap of `OVERFLOW_LINES` | at 2<sup>16</sup> | wrapped after 65,536 overflowing lines, 68.6 million cycles | | `make eco-wrap` |
+| Clock insertion delay | 3.0 ns at most | 2.17 ns slow, 1.41 ns typical, 0.97 ns fast | 2.16, 1.40 and 0.96 ns | `make check_clock`, `make eco-checks` |
+| Clock skew | 0.6 ns | 0.552 ns slow, 0.335 ns typical, 0.210 ns fast | 0.554, 0.336 and 0.211 ns | `make check_clock`, `make eco-checks` |
+| SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.243 to 0.296 ns slow | | `make check_clock`, `make eco-checks` |
+| Port registers from the mean arrival | 0.3 ns | -0.135 to +0.060 ns slow | -0.136 to +0.061 ns | `make check_clock`, `make eco-checks` |
+| Die | 4.845 mm², twice as wide as tall | 3,112.7 × 1,556.4 µm, 4.8446 mm², aspect 1.9999 | | signoff goals |
+| Starting utilization | 62% | 62.00% (the outline and placement of release 1.0 are kept) | | `make check_floorplan` |
+| Size | about 105,000 placed cells, 1.9 mm² of cells | 81,029 cells after synthesis, 95,325 placed, 1.425 mm² | 80,860, 95,056 and 1.419 mm² | signoff size and placement |
+| Static IR drop in the block | 2% | 0.131% | | signoff ir |
+| Static IR drop at the array top | 1% | see run record "Release 1.1, a functional ECO" | 0.096% | signoff ir, whole run of the array |
+| DRC, LVS, antennas, router checks of the block | none | none | | signoff drc, lvs, antenna, routing |
+| DRC with the kit's extra rules | none | running at the release commit | 0 errors | `make eco-drc-extra`, `make drc-extra` |
+| Density of the block after fill | the kit's rules | 11 rules fail: no Activ or metal fill in the GDS (open items) | not checked | `make eco-density` |
+| Power | | 81.78 mW on the workload at typical (20.0 mW of it in the clock tree) | 81.47 mW | signoff power |
+| Liberty against the routed macro in the array | 50 ps | 33.3 ps | | `make check_liberty`, `make eco-checks` |
+| Flat timing of the array | met | setup +0.342 ns, hold +0.101 ns | setup +0.375 ns | `make flat_timing`, `make eco-checks` |
+| TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make check_tm2`, `make eco-checks` |
+| Testbench coverage | 90% of lines and branches | `lph_eco1` 99.7% and 98.9% (98.6% and 98.2% by its own bench) | | signoff coverage |
+| Mutants caught | 85% overall, 70% in control | `lph_eco1` 27 of 30 and 19 of 20 | | signoff mutants |
+| Equivalence with the RTL | proved | synthesized and routed netlists of the ECO proved against the patched RTL | | signoff equiv, `make eco-checks` |
+| Scan | nine chains | 8 on `clk` (1,074 to 1,108 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the array's pins | 1,074 to 1,077 and 290 | `make scan-flush`, `make scan-flush-array`, `make eco-checks` |
+| Four-state reset | no control output unknown after reset | 461 checks passed at each level | | `make xprop`, `make eco-checks` |
 
 The cell count is well below the plan's estimate of about 105,000 placed cells and 1.9 mm² of
 cells, and the design was neither padded nor cut to reach it. The SRAMs fill 56% of the 62% core, so
@@ -72,17 +88,24 @@ section Floorplan).
 
 ## Open items and known weaknesses
 
-- Four mutants survive at the block and four at the array. No test catches them. The clock-gate
-  survivors (block 9 and 13, array 14) only change whether a gate opens in an idle cycle, which no
-  port shows, and a bench may not look inside the design. The `LINE_COUNT` survivors (block 1 and
-  102) change only the latency of the count, which stays inside the interface document's bound of 16
-  `cfg_clk` cycles (8.4 against 4.7 measured). The array's product bit and settle-counter survivors
-  (15 and 26) and its control survivor 99 (a scheduler register that reloads the same block number)
-  reach no output. The reasoning is in run record "Sign-off on the 62% outline"; no test covers them.
-- No bench run checks the 16-cycle bounds of `LINE_COUNT` and `STATUS` themselves.
-- The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` runs
-  them on their own (about 100 minutes on one core), and they passed on the release GDS.
-- Density was checked at neither level, and the SRAMs are black boxes in DRC and LVS.
+- Density of release 1.1: the kit's density rules fail on 11 rules (`signoff/pending`). The block's
+  GDS has filler cells but no Activ, poly or metal fill, so Activ (33.54%), Metal1 to Metal5 (34.35,
+  27.07, 30.32, 34.40 and 11.46%) and TopMetal1 (5.69%) stay under their global minimum of 35% (25% for
+  TopMetal1), and 14, 1 and 21 windows of 800 µm fall under 25% on Metal2, Metal3 and Metal5. The SRAMs
+  are not the cause: the density deck reads their layouts. TopMetal2 (0% against 25%) belongs to the
+  array top's supply grid over the blocks, so only the chip's fill can meet that rule. A fill step in
+  the block's GDS is the fix for the others; release 1.0 was not checked for density either.
+- Mutants on release 1.1: three of the 30 drawn at large and one of the 20 drawn in control logic
+  survive. Survivor 2 holds `count_dirty` at 1 after a scheduled line, so the core resends an unchanged
+  count, which no port shows. Survivors 9 and 13 change the clock gates' test enable, as in release
+  1.0: every gate is held open in `test_mode`, and a bench may not look inside the design. Survivor 102
+  inverts `count_dirty` in the count sender; it was not analysed further, and no test was added for any
+  of the four.
+- The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it runs as `make eco-wrap` outside
+  the bench, outside `make signoff` and outside CI.
+- The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
+  eco-drc-extra` run them on their own (about 100 minutes on one core each).
+- The SRAMs are black boxes in DRC and LVS.
 
 ## Layout of the repository
 
@@ -114,7 +137,8 @@ The test command is
 
 It diffs every generated file against its generator, elaborates `lph` at 8 and 16 lanes and expects
 an elaboration error at 12, parses the documents and runs signoff's lock, design, bench, coverage and
-mutant groups for `lph` and its lock, design and bench groups for `lph_array`.
+mutant groups for `lph` and `lph_eco1` and its lock, design and bench groups for `lph_array` and
+`lph_array_eco1`.
 
 The layout stages are make targets: `synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `eco`,
 `finish`, `gds` and `views` for the block, `array` for the top. `make signoff` rebuilds both levels
@@ -125,6 +149,23 @@ of `lph` in `build/handoff/lph/`, `make handoff-check` reads it back against the
 `make drc-extra` runs DRC with the kit's extra rules on the block's GDS. `make early` runs signoff's
 early checks of the constraints on the placed block and on the array netlist. A stage redoes only when
 the content of its inputs changes.
+
+Release 1.1 is built from the same files: `make eco-src` applies the patches in `eco/` to a copy under
+`build/lph_eco1/src`, `eco-synth` synthesizes it, `eco-patch` finds the changed registers' cones,
+`eco-layout` runs the ECO stage on the routed release 1.0 database, and `eco-gds`, `eco-views`,
+`eco-chains` and `eco-array-gds` follow. `make signoff` builds and signs off both releases and runs the
+own checks of both (`make eco-checks` and `make eco-array-def` for 1.1). `make eco-handoff
+eco-handoff-check` packages release 1.1 in `build/handoff/lph_eco1/`. Three runs stand outside `make
+signoff` for their length or their open items: `make eco-wrap` (the wrap of `OVERFLOW_LINES`, 32
+minutes), `make eco-density` (the density rules, open) and `make eco-drc-extra` (the kit's extra
+rules, about 100 minutes).
+
+CI (`.ci/run`) runs `make check`, the release 1.0 flow with its layout groups and own checks, the ECO
+flow, the ECO block's gate-level, layout, timing, equivalence and frozen groups, and its floorplan,
+clock, scan, equivalence and four-state checks and the identity of the array's DEF. It leaves to
+`make signoff` the whole runs, DRC, LVS, IR drop and power, the array's runs on the ECO block (flat
+timing, Liberty, TopMetal2 spacing, scan flush of the array, four-state check of the array) and the
+three runs above.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
