@@ -203,14 +203,18 @@ early: $(BUILD)/place/$(DESIGN).odb array-synth
 # project's own checks of both builds. A release build passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
+# The own checks read only finished layouts and write their own folders, so they run beside the
+# sign-off runs, with their output in build/own_checks.log.
 signoff: finish gds views array eco-gds eco-views eco-chains eco-array-gds
 	status=0; \
-	$(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop || status=1; \
-	$(MAKE) -k eco-checks eco-array-def || status=1; \
+	{ $(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop \
+	  && $(MAKE) -k eco-checks eco-array-def; } > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/lph.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_array_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	wait $$checks || { echo "own checks failed, see build/own_checks.log"; status=1; }; \
+	grep -E '^(PASS|FAIL)|passed|failed|EQUIVALENT|Verdict' build/own_checks.log; \
 	exit $$status
 
 clean:
