@@ -29,6 +29,20 @@ lph_array,setup_slack_ns,0.664549
 lph_array,synth_cells,0
 lph_array,timed_endpoints,2284
 lph_array,wire_length_um,162360
+lph_array_eco1,bench_line_cycles,1035
+lph_array_eco1,cell_area_um2,52436.2
+lph_array_eco1,core_area_um2,565919
+lph_array_eco1,die_area_um2,1.51386e+07
+lph_array_eco1,excepted_endpoints,96
+lph_array_eco1,exceptions,14
+lph_array_eco1,hold_slack_ns,0.096244
+lph_array_eco1,max_delays_ns,98.771
+lph_array_eco1,period_ns,8.771
+lph_array_eco1,power_mw,248.712
+lph_array_eco1,setup_slack_ns,0.658199
+lph_array_eco1,synth_cells,0
+lph_array_eco1,timed_endpoints,2284
+lph_array_eco1,wire_length_um,162360
 lph_eco1,bench_latency_cycles,14
 lph_eco1,bench_line_cycles,1035
 lph_eco1,cell_area_um2,1.42469e+06
