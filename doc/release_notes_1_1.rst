@@ -47,3 +47,70 @@ What the chip team must read again
 
 The array's own netlist, placement, wiring, pins and outline are those of release 1.0; only the
 block inside it changed.
+
+Sign-off
+========
+
+The release commit is 02bda95. From a clean checkout of it, with an empty build folder, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt release 1.0 and release 1.1 with the same files as the development
+build and ran the four sign-off configurations with ``--release`` and the own checks of both releases
+(run record "Release 1.1, a functional ECO").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Level
+     - Verdict with ``--release``
+     - Note
+   * - ``lph`` (1.0)
+     - SIGNOFF PASS, 30 checks
+     - Record compared
+   * - ``lph_array`` (1.0)
+     - SIGNOFF PASS, 31 checks
+     - Record compared
+   * - ``lph_eco1`` (1.1)
+     - SIGNOFF PASS, 31 checks
+     - Record and frozen figures compared
+   * - ``lph_array_eco1`` (1.1)
+     - SIGNOFF PASS, 32 checks
+     - Frozen to the release netlist; the DEF is the release's byte for byte
+
+The kit's density rules are left out of the whole runs and fail on the block (11 rules, no fill in the
+GDS); they stand in ``signoff/pending`` and run on their own (``make eco-density``). DRC with the kit's
+extra rules passed on the release 1.1 GDS (``make eco-drc-extra``, 0 errors).
+
+Views of release 1.1
+====================
+
+.. list-table:: Files of the release build that changed from release 1.0
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - File
+     - Content
+     - SHA-256
+   * - ``lph.gds``
+     - Layout with fill cells
+     - ``7eb1e109683f91607583a149dd169e6adddd147ca265c083ffbca8105c8a6269``
+   * - ``lph.lef``
+     - Abstract
+     - ``d46b68fc2a243f2ed32d93827fb37dd07895ecbde3e1d1d4a4e1065e8298f193``
+   * - ``lph.v``
+     - Routed netlist without fill cells, antenna diodes kept
+     - ``2c3e4c0886e2b412b8d131f71ab0d26f6b03a7fc2556d5d8757a411329e13a97``
+   * - ``lph_slow.lib``
+     - Timing model, slow 1.08 V 125 C
+     - ``f0223d5fc1a8f476d813767173523f2335b32794f78684ec3d9e661258c59a92``
+   * - ``lph_typ.lib``
+     - Timing model, typical 1.20 V 25 C
+     - ``45229682f1dc32747733c62998830d917cc88a06b8f86352737f1ad50b91e511``
+   * - ``lph_fast.lib``
+     - Timing model, fast 1.32 V -40 C
+     - ``be62cdfbde9ab736b91dccb847914b6434aa974b27899977381971a8b24fc6a4``
+   * - ``lph_array.gds``
+     - Array with the release 1.1 block merged in
+     - ``0da2bd694a07e5f1644e920df39eed897591f0924737d2e6e27f55cce07c8134``
+
+``make eco-handoff`` collects the package of release 1.1 in ``build/handoff/lph_eco1/``, with the
+parasitics of its sign-off run and the stand-alone SDC files, and lists every checksum in its manifest.

@@ -139,3 +139,121 @@ their own in ``signoff/lph_eco1_density.toml`` (``make eco-density``), as the ki
 both releases, so that they stay open under their own name while the whole run of ``lph_eco1`` judges
 the rest. Release 1.0 was never checked for
 density; its GDS has the same fill cells and no fill shapes.
+
+The array on the ECO'd block
+----------------------------
+
+``lph_array_eco1`` keeps the release 1.0 array's netlist and DEF and takes the ECO'd block's LEF,
+Liberty and GDS; only its GDS is merged again. The sign-off refuses a frozen start equal to the final
+layout, so its frozen check starts from the release netlist (ports, netlist and clock tree kept), and
+``make eco-array-def`` checks that the DEF is the release's byte for byte (a copy with one line added
+failed it). The whole run with ``--record`` on the ECO build::
+
+    PASS  frozen       3 of 3 items passed, 2 s
+    PASS  slack        36 of 36 items passed, 136 s
+    PASS  ir           2 of 2 items passed, 326 s
+    PASS  mutants      2 of 2 items passed, 1121 s
+    ERROR lvs          10 of 11 items passed, 676 s
+            error inside/lph: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+    ERROR drc          2 of 3 items passed, 4213 s
+            error run: klayout exited with -9: no output; see .../drc/extra4.log
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail lph: build/signoff/lph_eco1/report.json says FAIL
+    figures: ... power_mw=248.71 period_ns=8.771 setup_slack_ns=0.6582 hold_slack_ns=0.096244 ...
+
+The lvs and levels failures came from the block's last whole run then, the one with the density rules
+on, which had failed. The DRC process was killed for memory while two other DRC runs of the block ran
+beside it. Setup (+0.658 ns against +0.665 ns), hold (+0.096 ns against +0.102 ns) and IR drop (0.096%)
+are within a few picoseconds of release 1.0. The release build below runs the block's sign-off first
+and the array's DRC without the other two beside it.
+
+Own checks on the ECO build
+---------------------------
+
+``make eco-checks`` runs the release's own checks on the ECO build, and ``make eco-wrap`` the wrap run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result on the ECO build
+   * - Floorplan
+     - Passed on the final DEF: 62.00% from the release floorplan, orientations, pins, fence, SRAM vias
+   * - Clock tree, ``clk``
+     - Insertion 2.166, 1.409 and 0.965 ns and skew 0.552, 0.335 and 0.210 ns at slow, typical and fast;
+       SRAM lead 0.243 to 0.296 ns at slow; 703 port registers within -0.135 to +0.060 ns of the mean
+   * - Clock tree, ``cfg_clk``
+     - Insertion 0.670 ns and skew 0.030 ns at slow
+   * - Equivalence
+     - Synthesized and routed netlists of the ECO proved equal to the patched RTL
+   * - Scan flush
+     - All 9 chains of the block and all 27 of the array passed; the cut copies failed on chain 4 and
+       array chain 13 as they must
+   * - TopMetal2 spacing
+     - Passed on the array's merged GDS (least space 20.0 µm)
+   * - Flat timing of the array
+     - Setup +0.342 ns at slow, hold +0.101 ns at fast
+   * - Liberty against the routed macro
+     - 33.3 ps at most, against 50 ps
+   * - Four-state reset
+     - 461 checks passed at each level, once ``eco/03_xprop_version.patch`` set the expected version
+   * - Wrap of ``OVERFLOW_LINES``
+     - 66,578 lines, 65,538 of them overflowing, 68.6 million cycles, BENCH PASS in 32 minutes
+
+The clock margins that the release 1.0 review named (skew 0.554 ns and the ``LUM3`` lead 0.296 ns at
+slow, against 0.6 and 0.3 ns) were kept: 0.552 and 0.296 ns.
+
+Not checked
+-----------
+
+- The density rules fail (section Density); no fill step was added.
+- Survivors of the mutants: block 2, 9, 13 and 102, array 14, 26 and 99 (README, Open items). No test
+  was added for them.
+- The wrap run is not part of the bench, ``make signoff`` or CI.
+
+DRC with the kit's extra rules
+------------------------------
+
+``make eco-drc-extra`` ran the main and extra rule decks on one core on a copy of the release 1.1 GDS::
+
+    7eb1e109683f91607583a149dd169e6adddd147ca265c083ffbca8105c8a6269  build/drc_extra_eco1/lph.gds
+    PASS  drc          3 of 3 items passed, 6562 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The release build gave the same GDS (next section).
+
+Release 1.1 build
+-----------------
+
+The release commit is 02bda95. It was cloned into an empty folder with an empty build folder, and
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.0 and the ECO from the committed files,
+ran the own checks of both releases beside the four sign-off runs, all with ``--release``, on eight
+threads, in 95.5 minutes. Every file came out as in the development build::
+
+    synthesized netlist 1.0   22b87e3e04ff4fb8...   equal
+    routed DEF 1.0            54bb682f3c0c95f4...   equal
+    GDS of lph 1.0            061efc051efb0169...   equal
+    synthesized netlist 1.1   98090bdde8f1c839...   equal
+    routed DEF 1.1            b9f558a959da34aa...   equal
+    GDS of lph 1.1            7eb1e109683f9160...   equal
+    GDS of lph_array 1.1      0da2bd694a07e5f1...   equal
+
+The own checks gave the figures above for release 1.1 and those of the release 1.0 record for 1.0
+(clock skew 0.554 ns at slow, flat timing +0.375 ns and +0.101 ns, Liberty within 33.3 ps), every
+equivalence proof was accepted, both scan flushes passed with their broken copies failing as they
+must, and the four-state check passed 461 checks at each level of each release::
+
+    SIGNOFF PASS lph: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS lph_array: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS lph_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=248.71 period_ns=8.771 setup_slack_ns=0.6582 hold_slack_ns=0.096244 ...
+    SIGNOFF PASS lph_array_eco1: 32 passed; not applicable: rebuilt, faults
+    make signoff exit 0
+
+With ``--release`` the records were compared at all four levels and matched. The array's run found the
+block's clean run of the same build, so its lvs and levels checks passed, and its DRC, alone this time,
+passed too. Release 1.1 is signed off at both levels with ``--release``; the density rules, which
+these runs leave out, stay open (section Density).

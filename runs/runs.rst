@@ -193,6 +193,22 @@ the placed design after repair, SRAMs excluded.
      - 0
      - 0
      - 1,419,400
+   * - Release 1.1 ECO on the routed 1.0 block, whole sign-off (run record "Release 1.1, a functional ECO")
+     - ECO, sign-off
+     - +0.184
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,424,692
+   * - Release 1.1 build from a clean checkout, ``--release``
+     - sign-off
+     - +0.184
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - 1,424,692
 
 lph_array
 ---------
@@ -281,6 +297,22 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - +0.665
      - 0
      - +0.102
+     - 0
+     - 0
+     - 52,436
+   * - On the release 1.1 block's views, whole sign-off (run record "Release 1.1, a functional ECO")
+     - sign-off
+     - +0.658
+     - 0
+     - +0.096
+     - 0
+     - 0
+     - 52,436
+   * - Release 1.1 build from a clean checkout, ``--release``
+     - sign-off
+     - +0.658
+     - 0
+     - +0.096
      - 0
      - 0
      - 52,436

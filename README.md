@@ -16,9 +16,13 @@ check passing (run record "Release 1.0 build").
 **Release 1.1 adds the register `OVERFLOW_LINES` and design version 2, as a functional ECO on the
 routed release 1.0 block** (run record "Release 1.1, a functional ECO"). The ECO added 375 cells,
 removed 106, moved none and rerouted 1,143 nets. `lph_eco1` and `lph_array_eco1` are its sign-off
-configurations. **Release 1.1 is not signed off while the kit's density rules fail on the block:**
-the GDS has no Activ or metal fill, so 11 density rules stand in `signoff/pending`, run on their own by
-`make eco-density` (the whole runs leave them out). Their figures and cause are in the open items below.
+configurations. From a clean checkout of the release commit 02bda95, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO with the same netlists, DEFs and GDS files as
+before, passed every own check of both releases, and gave SIGNOFF PASS with `--release` for `lph`,
+`lph_array`, `lph_eco1` and `lph_array_eco1` (95.5 minutes on eight threads, run record "Release 1.1, a functional ECO"). **Release 1.1 is signed off at both levels with one item
+open:** the kit's density rules, which the whole runs leave out, fail on 11 rules of the block, whose
+GDS has no Activ or metal fill. They stand in `signoff/pending` and run on their own in `make
+eco-density`; their figures and cause are in the open items below.
 
 ![lph of release 1.1, the ECO's cells in red](runs/lph_eco1.png)
 
@@ -36,25 +40,27 @@ swap. The 62% rule gives a die of 3,112.7 × 1,556.4 µm from that area, which t
 limits now hold as the outline goal. The first two arrangements of the SRAMs on that die overflowed
 global routing, and the third, chosen from a track budget, routed (run record "Outline at 62% starting
 utilization"). From here on an RTL change needs a reason from a report, a review or a failing test.
+Release 1.1 leaves `rtl/` as it is: its change stands as patches in `eco/`, which make applies to a
+copy of the sources.
 
 ## Targets and results
 
-The release 1.1 figures come from the ECO build of the sources as committed for release 1.1: the whole
-sign-off runs of `lph_eco1` and `lph_array_eco1` on it and the project's own checks on it (`make
-eco-checks`). The
+The release 1.1 figures come from the release build of commit 02bda95: its whole sign-off runs of
+`lph_eco1` and `lph_array_eco1` with `--release` and the project's own checks on it (`make
+eco-checks`), which gave the same figures as the runs on the development build of the same files. The
 release 1.0 figures, given where they differ, come from the layout of commit f7247ee, the whole runs
 of `lph` and `lph_array` on it and the own checks on that build, which the release 1.0 build of commit
 150e95d reproduced.
 
 | Target | Specification | Release 1.1 | Release 1.0, where different | Run |
 |---|---|---|---|---|
-| Sign-off of the block | SIGNOFF PASS | `lph_eco1`: every check passed on this layout, the record in a run of its own (run record "Release 1.1, a functional ECO") | `lph`: SIGNOFF PASS, 29 checks | whole `signoff run` |
-| Sign-off of the array | SIGNOFF PASS | `lph_array_eco1`: see run record "Release 1.1, a functional ECO" | `lph_array`: SIGNOFF PASS, 30 checks | whole `signoff run` |
+| Sign-off of the block | SIGNOFF PASS | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` | `lph`: SIGNOFF PASS, 29 checks | whole `signoff run` |
+| Sign-off of the array | SIGNOFF PASS | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array`: SIGNOFF PASS, 30 checks | whole `signoff run` |
 | ECO size | | 375 cells added, 106 removed, 0 moved, 0 resized, 1,143 nets rerouted | | signoff frozen |
 | Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.184 ns | +0.228 ns | signoff slack, extracted |
 | Hold at slow, typical and fast | 0.05 ns uncertainty | +0.061 ns (fast, shift mode), +0.084 ns (fast, func) | +0.059 ns (fast, shift mode) | signoff slack |
 | Shift mode, 20 MHz on both clocks | met | met | | signoff slack, mode `shift` |
-| Setup and hold of the array | as for the block | see run record "Release 1.1, a functional ECO" | +0.665 ns slow, +0.102 ns fast | signoff slack, whole run |
+| Setup and hold of the array | as for the block | +0.658 ns slow, +0.096 ns fast, both modes | +0.665 ns slow, +0.102 ns fast | signoff slack, whole run |
 | Line period | 1,056 cycles at most | 1,035 cycles | | `lph_tb +test=workload` |
 | Last pixel to first code | 16 cycles at most | 14 cycles | | `lph_tb +test=workload` |
 | `LINE_COUNT`, `OVERFLOW_LINES` and `STATUS` behind the core | 16 `cfg_clk` cycles | at most 10.6 cycles, measured from the earliest port event | not measured | `lph_reset_tb +test=bounds` |
@@ -67,16 +73,16 @@ of `lph` and `lph_array` on it and the own checks on that build, which the relea
 | Starting utilization | 62% | 62.00% (the outline and placement of release 1.0 are kept) | | `make check_floorplan` |
 | Size | about 105,000 placed cells, 1.9 mm² of cells | 81,029 cells after synthesis, 95,325 placed, 1.425 mm² | 80,860, 95,056 and 1.419 mm² | signoff size and placement |
 | Static IR drop in the block | 2% | 0.131% | | signoff ir |
-| Static IR drop at the array top | 1% | see run record "Release 1.1, a functional ECO" | 0.096% | signoff ir, whole run of the array |
+| Static IR drop at the array top | 1% | 0.096%, with 81.78 mW in each block | 0.096% | signoff ir, whole run of the array |
 | DRC, LVS, antennas, router checks of the block | none | none | | signoff drc, lvs, antenna, routing |
-| DRC with the kit's extra rules | none | running at the release commit | 0 errors | `make eco-drc-extra`, `make drc-extra` |
+| DRC with the kit's extra rules | none | 0 errors (on the release build's GDS, `7eb1e109...`) | 0 errors | `make eco-drc-extra`, `make drc-extra` |
 | Density of the block after fill | the kit's rules | 11 rules fail: no Activ or metal fill in the GDS (open items) | not checked | `make eco-density` |
 | Power | | 81.78 mW on the workload at typical (20.0 mW of it in the clock tree) | 81.47 mW | signoff power |
 | Liberty against the routed macro in the array | 50 ps | 33.3 ps | | `make check_liberty`, `make eco-checks` |
 | Flat timing of the array | met | setup +0.342 ns, hold +0.101 ns | setup +0.375 ns | `make flat_timing`, `make eco-checks` |
 | TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make check_tm2`, `make eco-checks` |
-| Testbench coverage | 90% of lines and branches | `lph_eco1` 99.7% and 98.9% (98.6% and 98.2% by its own bench) | | signoff coverage |
-| Mutants caught | 85% overall, 70% in control | `lph_eco1` 27 of 30 and 19 of 20 | | signoff mutants |
+| Testbench coverage | 90% of lines and branches | `lph_eco1` 99.7% and 98.9% (98.6% and 98.2% by its own bench), `lph_array_eco1` 98.6% and 97.9% | | signoff coverage |
+| Mutants caught | 85% overall, 70% in control | `lph_eco1` 27 of 30 and 19 of 20, `lph_array_eco1` 28 of 30 and 19 of 20 | `lph_array` 27 of 30 | signoff mutants |
 | Equivalence with the RTL | proved | synthesized and routed netlists of the ECO proved against the patched RTL | | signoff equiv, `make eco-checks` |
 | Scan | nine chains | 8 on `clk` (1,074 to 1,108 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the array's pins | 1,074 to 1,077 and 290 | `make scan-flush`, `make scan-flush-array`, `make eco-checks` |
 | Four-state reset | no control output unknown after reset | 461 checks passed at each level | | `make xprop`, `make eco-checks` |
@@ -95,12 +101,13 @@ section Floorplan).
   are not the cause: the density deck reads their layouts. TopMetal2 (0% against 25%) belongs to the
   array top's supply grid over the blocks, so only the chip's fill can meet that rule. A fill step in
   the block's GDS is the fix for the others; release 1.0 was not checked for density either.
-- Mutants on release 1.1: three of the 30 drawn at large and one of the 20 drawn in control logic
-  survive. Survivor 2 holds `count_dirty` at 1 after a scheduled line, so the core resends an unchanged
+- Mutants on release 1.1: at the block three of the 30 drawn at large and one of the 20 drawn in
+  control logic survive. Survivor 2 holds `count_dirty` at 1 after a scheduled line, so the core resends an unchanged
   count, which no port shows. Survivors 9 and 13 change the clock gates' test enable, as in release
   1.0: every gate is held open in `test_mode`, and a bench may not look inside the design. Survivor 102
-  inverts `count_dirty` in the count sender; it was not analysed further, and no test was added for any
-  of the four.
+  inverts `count_dirty` in the count sender; it was not analysed further. At the array, 14 (a block's
+  scan enable at 0 in the gates' test enable), 26 (a bit of the settle counter) and 99 (a scheduler
+  condition) survive, the same kinds as in release 1.0. No test was added for any of them.
 - The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it runs as `make eco-wrap` outside
   the bench, outside `make signoff` and outside CI.
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
