@@ -94,9 +94,10 @@ Known limitations
 - ``LANES`` takes 8 or 16 only. With 12 lanes a 128-element block would end inside a beat.
 - Timing rests on the kit's Liberty models of the SRAM and its behavioural model. No figure rests on
   silicon.
-- Both SDCs source the sign-off environment's ``sdc.tcl`` for ``at_mean_arrival``, which sets each
-  port budget from the mean clock arrival at the block's registers. At the chip the same budgets apply
-  from that mean arrival, which the integration notes give for each corner.
+- Both SDCs of the package as first built source the sign-off environment's ``sdc.tcl`` for
+  ``at_mean_arrival``. The package is now built with stand-alone SDC files, one for each mode and corner
+  with the reference register of each budget written out (integration notes, section Constraints in
+  the package); on the release 1.1 build its read-back equalled the sign-off run's slack.
 - The macro blocks Metal1 to TopMetal1 over its whole area, and the chip routes nothing over it below
   TopMetal2.
 

@@ -114,3 +114,32 @@ Views of release 1.1
 
 ``make eco-handoff`` collects the package of release 1.1 in ``build/handoff/lph_eco1/``, with the
 parasitics of its sign-off run and the stand-alone SDC files, and lists every checksum in its manifest.
+On the release build ``make eco-handoff-check`` read it back with every setup and hold figure equal to
+the sign-off run's (two modes, three corners) and the netlist tied to the equivalence proof.
+
+.. list-table:: Constraints and parasitics of the release 1.1 package
+   :header-rows: 1
+   :widths: 24 76
+
+   * - File
+     - SHA-256
+   * - ``lph_func_slow.sdc``
+     - ``31a343794fb4764adfa8c5da35ce5216842e41ab27fc9c75b42944daab009e6a``
+   * - ``lph_func_typ.sdc``
+     - ``48088ebd4ac04281c1a219f10d15c6cb2056dcf6777a3d3fa991cf596d52a011``
+   * - ``lph_func_fast.sdc``
+     - ``a2ef21780a26925f61d3d69bbd6cd660d3cdb8421e8bfa96f214514428c96709``
+   * - ``lph_shift_slow.sdc``
+     - ``45a21774dbb2ab4eb8b111d1dfa6927771c35f1935473d59ce0ca48c6389d098``
+   * - ``lph_shift_typ.sdc``
+     - ``1f8e8058d6cc93e6ef9e33f71622d7c00423f6bdb20d090ea60bd5cdef36d4c2``
+   * - ``lph_shift_fast.sdc``
+     - ``e5cf683f58d2b6d70c28fd76d0318af41a237daa9a3d07777513f201eacbbfbe``
+   * - ``lph_slow.spef``
+     - ``bb59146d63b077ed9cadb9e5bcacba914d74643d8fa7f0f53a2e36e501b8a4d9``
+   * - ``lph_typ.spef``
+     - ``2bead2646d8b629bf53fdabcdc8f109b18d96543774cec8e7805812cedfc29d3``
+   * - ``lph_fast.spef``
+     - ``5903c8fa004ae536e2e3e022618a33eff40074187abb5ac164dac7813c86ba75``
+
+The SPEF files carry the sign-off run's ``*DATE`` line, so another build's differ in that line.

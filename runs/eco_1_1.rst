@@ -257,3 +257,21 @@ With ``--release`` the records were compared at all four levels and matched. The
 block's clean run of the same build, so its lvs and levels checks passed, and its DRC, alone this time,
 passed too. Release 1.1 is signed off at both levels with ``--release``; the density rules, which
 these runs leave out, stay open (section Density).
+
+Hand-off packages
+-----------------
+
+On the same release build, ``make handoff handoff-check`` packaged release 1.0 and ``make eco-handoff
+eco-handoff-check`` release 1.1, each with the stand-alone SDC files. For both, every packaged SDC held
+the 1,195 constraints that the sign-off run timed in its mode and corner, nothing in the package named
+the sign-off installation, the read-back with the installation hidden gave every slack within 5 ps of
+the sign-off run's, and the packaged netlist is the one that the equivalence proof accepted. Release 1.1::
+
+    mode   corner           check    sign-off  read back difference
+    func   slow_1p08V_125C  setup      0.1842     0.1842     0.00 ps
+    func   fast_1p32V_m40C  hold       0.0844     0.0844     0.00 ps
+    shift  fast_1p32V_m40C  hold       0.0614     0.0614     0.00 ps
+    every slack within 5 ps of the sign-off run
+    build/handoff/lph_eco1/lph.v is the netlist proved equal to the RTL in build/lph_eco1/equiv/final
+
+The other nine figures were equal too.
