@@ -19,8 +19,8 @@ removed 106, moved none and rerouted 1,143 nets. `lph_eco1` and `lph_array_eco1`
 configurations. From a clean checkout of the release commit 02bda95, `make signoff
 SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO with the same netlists, DEFs and GDS files as
 before, passed every own check of both releases, and gave SIGNOFF PASS with `--release` for `lph`,
-`lph_array`, `lph_eco1` and `lph_array_eco1` (95.5 minutes on eight threads, run record "Release 1.1, a functional ECO"). **Release 1.1 is signed off at both levels with one item
-open:** the kit's density rules, which the whole runs leave out, fail on 11 rules of the block, whose
+`lph_array`, `lph_eco1` and `lph_array_eco1` (95.5 minutes on eight threads, run record "Release
+1.1, a functional ECO"). **Release 1.1 is signed off at both levels with one item open:** the kit's density rules, which the whole runs leave out, fail on 11 rules of the block, whose
 GDS has no Activ or metal fill. They stand in `signoff/pending` and run on their own in `make
 eco-density`; their figures and cause are in the open items below.
 
@@ -102,8 +102,8 @@ section Floorplan).
   array top's supply grid over the blocks, so only the chip's fill can meet that rule. A fill step in
   the block's GDS is the fix for the others; release 1.0 was not checked for density either.
 - Mutants on release 1.1: at the block three of the 30 drawn at large and one of the 20 drawn in
-  control logic survive. Survivor 2 holds `count_dirty` at 1 after a scheduled line, so the core resends an unchanged
-  count, which no port shows. Survivors 9 and 13 change the clock gates' test enable, as in release
+  control logic survive. Survivor 2 holds `count_dirty` at 1 after a scheduled line, so the core
+  resends an unchanged count, which no port shows. Survivors 9 and 13 change the clock gates' test enable, as in release
   1.0: every gate is held open in `test_mode`, and a bench may not look inside the design. Survivor 102
   inverts `count_dirty` in the count sender; it was not analysed further. At the array, 14 (a block's
   scan enable at 0 in the gates' test enable), 26 (a bit of the settle counter) and 99 (a scheduler
@@ -113,6 +113,11 @@ section Floorplan).
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
   eco-drc-extra` run them on their own (about 100 minutes on one core each).
 - The SRAMs are black boxes in DRC and LVS.
+- The array's frozen check starts from its release netlist, because the sign-off refuses a start
+  equal to the final layout; its placement, wiring, pins and outline rest on `make eco-array-def`,
+  which compares the DEF with the release's byte for byte.
+- `.ci/run` gained the ECO steps, each of which ran on the development build, but the whole script was
+  not run from a fresh clone for release 1.1.
 
 ## Layout of the repository
 
