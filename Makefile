@@ -208,7 +208,7 @@ SIGNOFF_FLAGS ?=
 signoff: finish gds views array eco-gds eco-views eco-chains eco-array-gds
 	status=0; \
 	{ $(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop \
-	  && $(MAKE) -k eco-checks eco-array-def; } > build/own_checks.log 2>&1 & checks=$$!; \
+	  && $(MAKE) -k eco-checks eco-array-def eco-wrap; } > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/lph.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -108,8 +108,8 @@ section Floorplan).
   inverts `count_dirty` in the count sender; it was not analysed further. At the array, 14 (a block's
   scan enable at 0 in the gates' test enable), 26 (a bit of the settle counter) and 99 (a scheduler
   condition) survive, the same kinds as in release 1.0. No test was added for any of them.
-- The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it runs as `make eco-wrap` outside
-  the bench, outside `make signoff` and outside CI.
+- The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it stays outside the bench and CI.
+  `make signoff` runs it (`make eco-wrap`) among the own checks.
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
   eco-drc-extra` run them on their own (about 100 minutes on one core each).
 - The SRAMs are black boxes in DRC and LVS.
@@ -167,17 +167,17 @@ Release 1.1 is built from the same files: `make eco-src` applies the patches in 
 `eco-layout` runs the ECO stage on the routed release 1.0 database, and `eco-gds`, `eco-views`,
 `eco-chains` and `eco-array-gds` follow. `make signoff` builds and signs off both releases and runs the
 own checks of both (`make eco-checks` and `make eco-array-def` for 1.1). `make eco-handoff
-eco-handoff-check` packages release 1.1 in `build/handoff/lph_eco1/`. Three runs stand outside `make
-signoff` for their length or their open items: `make eco-wrap` (the wrap of `OVERFLOW_LINES`, 32
-minutes), `make eco-density` (the density rules, open) and `make eco-drc-extra` (the kit's extra
-rules, about 100 minutes).
+eco-handoff-check` packages release 1.1 in `build/handoff/lph_eco1/`. The own checks of `make
+signoff` include `make eco-wrap`, the wrap of `OVERFLOW_LINES` (32 minutes on one core). Two runs stand
+outside `make signoff` for their length or their open items: `make eco-density` (the density rules,
+open) and `make eco-drc-extra` (the kit's extra rules, about 100 minutes).
 
 CI (`.ci/run`) runs `make check`, the release 1.0 flow with its layout groups and own checks, the ECO
 flow, the ECO block's gate-level, layout, timing, equivalence and frozen groups, and its floorplan,
 clock, scan, equivalence and four-state checks and the identity of the array's DEF. It leaves to
 `make signoff` the whole runs, DRC, LVS, IR drop and power, the array's runs on the ECO block (flat
-timing, Liberty, TopMetal2 spacing, scan flush of the array, four-state check of the array) and the
-three runs above.
+timing, Liberty, TopMetal2 spacing, scan flush of the array, four-state check of the array), the wrap
+run and the two runs above.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
