@@ -208,9 +208,10 @@ Not checked
 -----------
 
 - The density rules fail (section Density); no fill step was added.
-- Survivors of the mutants: block 2, 9, 13 and 102, array 14, 26 and 99 (README, Open items). No test
-  was added for them.
-- The wrap run is not part of the bench, ``make signoff`` or CI.
+- Survivors of the mutants: block 2, 9, 13 and 102, array 14, 15, 26 and 99. No test was added for
+  them. Run record "Surviving mutants of releases 1.0 and 1.1" shows that none changes an output.
+- The wrap run is not part of the bench or CI. ``make signoff`` runs it among the own checks since
+  the build after the release commit.
 
 DRC with the kit's extra rules
 ------------------------------

@@ -82,7 +82,7 @@ of `lph` and `lph_array` on it and the own checks on that build, which the relea
 | Flat timing of the array | met | setup +0.342 ns, hold +0.101 ns | setup +0.375 ns | `make flat_timing`, `make eco-checks` |
 | TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make check_tm2`, `make eco-checks` |
 | Testbench coverage | 90% of lines and branches | `lph_eco1` 99.7% and 98.9% (98.6% and 98.2% by its own bench), `lph_array_eco1` 98.6% and 97.9% | | signoff coverage |
-| Mutants caught | 85% overall, 70% in control | `lph_eco1` 27 of 30 and 19 of 20, `lph_array_eco1` 28 of 30 and 19 of 20 | `lph_array` 27 of 30 | signoff mutants |
+| Mutants caught | 85% overall, 70% in control | `lph_eco1` 27 of 30 and 19 of 20, `lph_array_eco1` 27 of 30 and 19 of 20 | `lph_array` 27 of 30 | signoff mutants |
 | Equivalence with the RTL | proved | synthesized and routed netlists of the ECO proved against the patched RTL | | signoff equiv, `make eco-checks` |
 | Scan | nine chains | 8 on `clk` (1,074 to 1,108 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the array's pins | 1,074 to 1,077 and 290 | `make scan-flush`, `make scan-flush-array`, `make eco-checks` |
 | Four-state reset | no control output unknown after reset | 461 checks passed at each level | | `make xprop`, `make eco-checks` |
@@ -102,12 +102,12 @@ section Floorplan).
   array top's supply grid over the blocks, so only the chip's fill can meet that rule. A fill step in
   the block's GDS is the fix for the others; release 1.0 was not checked for density either.
 - Mutants on release 1.1: at the block three of the 30 drawn at large and one of the 20 drawn in
-  control logic survive. Survivor 2 holds `count_dirty` at 1 after a scheduled line, so the core
-  resends an unchanged count, which no port shows. Survivors 9 and 13 change the clock gates' test enable, as in release
-  1.0: every gate is held open in `test_mode`, and a bench may not look inside the design. Survivor 102
-  inverts `count_dirty` in the count sender; it was not analysed further. At the array, 14 (a block's
-  scan enable at 0 in the gates' test enable), 26 (a bit of the settle counter) and 99 (a scheduler
-  condition) survive, the same kinds as in release 1.0. No test was added for any of them.
+  control logic survive (2, 9, 13 and 102), and at the array three and one (14, 15, 26 and 99), the
+  same as in release 1.0. None of them can be caught at the ports. 2 and 102 make the core resend an
+  unchanged line count, which delays `LINE_COUNT` but keeps it within the interface's 16 cycles. 9, 13
+  and 14 only add or remove clock gate edges in cycles whose enable is low, and a bench may not look
+  inside the design. 15, 26 and 99 change no output from reset on. Run record "Surviving mutants of
+  releases 1.0 and 1.1" gives the reasoning and the port comparisons.
 - The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it stays outside the bench and CI.
   `make signoff` runs it (`make eco-wrap`) among the own checks.
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
