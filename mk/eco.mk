@@ -82,9 +82,21 @@ $(ECO)/final/lph.odb: $(ECO)/final/inputs.sha
 
 eco-gds: $(ECO)/final/lph.gds
 
-$(ECO)/final/lph.gds: $(ECO)/final/lph.odb $(FLOW)/gds.py
+# The release's GDS script writes final/lph.gds, which is kept as lph_unfilled.gds. The fill step then
+# writes final/lph.gds with the filler layers added, so every later step reads the filled layout.
+$(ECO)/final/lph_unfilled.gds: $(ECO)/final/lph.odb $(FLOW)/gds.py
 	BUILD_DIR=$(ECO) $(KLAYOUT_PYTHON) $(FLOW)/gds.py > $(@D)/gds.log 2>&1 || { tail -5 $(@D)/gds.log; exit 1; }
+	mv $(@D)/lph.gds $@
 	@tail -1 $(@D)/gds.log
+
+$(ECO)/final/fill.sha: FORCE $(ECO)/final/lph_unfilled.gds
+	$(call stamp,$(ECO)/final/lph_unfilled.gds flow/$(ECO_NAME)/fill.py)
+
+$(ECO)/final/lph.gds: $(ECO)/final/fill.sha
+	$(KLAYOUT_PYTHON) flow/$(ECO_NAME)/fill.py $(ECO)/final/lph_unfilled.gds $@.new > $(@D)/fill.log 2>&1 \
+	  || { tail -5 $(@D)/fill.log; exit 1; }
+	mv $@.new $@
+	@grep -E 'in all|^wrote' $(@D)/fill.log
 
 eco-views: $(ECO)/views/lph.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/views/lph_$(corner).lib)
 

@@ -1,5 +1,6 @@
-# The kit's density rules on the release 1.1 lph layout, after its fill cells, which the whole run leaves
-# out because they fail on this block (signoff/pending). Run by make eco-density.
+# The kit's density rules on the filled release 1.1 lph layout. The whole run leaves them out because
+# TopMetal2 density belongs to the array top and fails on the block (signoff/pending). Run by make
+# eco-density.
 include = "signoff/lph_eco1.limits.toml"
 name = "lph_eco1_density"
 design = "build/lph_eco1/lph.json"
