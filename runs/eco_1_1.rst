@@ -140,6 +140,11 @@ both releases, so that they stay open under their own name while the whole run o
 the rest. Release 1.0 was never checked for
 density; its GDS has the same fill cells and no fill shapes.
 
+The release build of commit 02bda95 stopped here. Since then a fill step writes Activ, GatPoly, Metal1
+to Metal5 and TopMetal1 fill into the block's GDS, and every density rule but TM2.c passes on it (run
+record "Density fill of the release 1.1 block"). TM2.c alone stays in ``signoff/pending``. The release
+commit moved to e3a57e1 with it (section Release 1.1 build).
+
 The array on the ECO'd block
 ----------------------------
 
@@ -207,7 +212,7 @@ slow, against 0.6 and 0.3 ns) were kept: 0.552 and 0.296 ns.
 Not checked
 -----------
 
-- The density rules fail (section Density); no fill step was added.
+- TM2.c of the density rules fails on the filled block (section Density).
 - Survivors of the mutants: block 2, 9, 13 and 102, array 14, 15, 26 and 99. No test was added for
   them. Run record "Surviving mutants of releases 1.0 and 1.1" shows that none changes an output.
 - The wrap run is not part of the bench or CI. ``make signoff`` runs it among the own checks since
