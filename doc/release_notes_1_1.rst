@@ -31,6 +31,10 @@ What the chip team must read again
    * - GDS, DEF, netlist
      - New cells and wiring of the ECO, on Metal1 to Metal5 inside the block. Outline, pins and every
        release cell's place are unchanged.
+   * - GDS
+     - Fill shapes on the filler datatype (22) of Activ, GatPoly, Metal1 to Metal5 and TopMetal1, kept
+       1.1 µm (front end), 0.42 µm (metal) and 3.05 µm (TopMetal1) inside the outline. The block draws
+       no TopMetal2 fill, so the chip's fill must bring TopMetal2 over the blocks to its density.
    * - LEF
      - Antenna figures of some pins (``reg_rdata``), from the rerouted nets behind them. Pin shapes,
        obstructions and the outline are unchanged.
@@ -51,7 +55,7 @@ block inside it changed.
 Sign-off
 ========
 
-The release commit is 02bda95. From a clean checkout of it, with an empty build folder, ``make signoff
+The release commit is e3a57e1. From a clean checkout of it, with an empty build folder, ``make signoff
 SIGNOFF_FLAGS=--release`` rebuilt release 1.0 and release 1.1 with the same files as the development
 build and ran the four sign-off configurations with ``--release`` and the own checks of both releases
 (run record "Release 1.1, a functional ECO").
@@ -76,9 +80,11 @@ build and ran the four sign-off configurations with ``--release`` and the own ch
      - SIGNOFF PASS, 32 checks
      - Frozen to the release netlist; the DEF is the release's byte for byte
 
-The kit's density rules are left out of the whole runs and fail on the block (11 rules, no fill in the
-GDS); they stand in ``signoff/pending`` and run on their own (``make eco-density``). DRC with the kit's
-extra rules passed on the release 1.1 GDS (``make eco-drc-extra``, 0 errors).
+The kit's density rules are left out of the whole runs and run on their own (``make eco-density``).
+On the filled GDS every rule passes but TM2.c (TopMetal2 at 0% against 25%), which stands in
+``signoff/pending`` because TopMetal2 over the blocks belongs to the array top (run record "Density
+fill of the release 1.1 block"). DRC with the kit's extra rules
+passed on the filled release 1.1 GDS (``make eco-drc-extra``, 0 errors).
 
 Views of release 1.1
 ====================
@@ -91,8 +97,8 @@ Views of release 1.1
      - Content
      - SHA-256
    * - ``lph.gds``
-     - Layout with fill cells
-     - ``7eb1e109683f91607583a149dd169e6adddd147ca265c083ffbca8105c8a6269``
+     - Layout with fill cells and fill shapes
+     - ``c1d4a6c7e5fd96b1be8c356301602cb42c54dd135b867bc5ad2ab7baaa7c49a1``
    * - ``lph.lef``
      - Abstract
      - ``d46b68fc2a243f2ed32d93827fb37dd07895ecbde3e1d1d4a4e1065e8298f193``
@@ -110,7 +116,7 @@ Views of release 1.1
      - ``be62cdfbde9ab736b91dccb847914b6434aa974b27899977381971a8b24fc6a4``
    * - ``lph_array.gds``
      - Array with the release 1.1 block merged in
-     - ``0da2bd694a07e5f1644e920df39eed897591f0924737d2e6e27f55cce07c8134``
+     - ``25b0af5fc5413dd7b6ab31125456887ff149440bc9f361d43259f1d20e5f0a7e``
 
 ``make eco-handoff`` collects the package of release 1.1 in ``build/handoff/lph_eco1/``, with the
 parasitics of its sign-off run and the stand-alone SDC files, and lists every checksum in its manifest.

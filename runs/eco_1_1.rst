@@ -215,16 +215,24 @@ Not checked
 - TM2.c of the density rules fails on the filled block (section Density).
 - Survivors of the mutants: block 2, 9, 13 and 102, array 14, 15, 26 and 99. No test was added for
   them. Run record "Surviving mutants of releases 1.0 and 1.1" shows that none changes an output.
-- The wrap run is not part of the bench or CI. ``make signoff`` runs it among the own checks since
-  the build after the release commit.
+- The wrap run is not part of the bench or CI. ``make signoff`` runs it among the own checks.
 
 DRC with the kit's extra rules
 ------------------------------
 
-``make eco-drc-extra`` ran the main and extra rule decks on one core on a copy of the release 1.1 GDS::
+``make eco-drc-extra`` ran the main and extra rule decks on one core on a copy of the release 1.1 GDS
+before the fill step::
 
     7eb1e109683f91607583a149dd169e6adddd147ca265c083ffbca8105c8a6269  build/drc_extra_eco1/lph.gds
     PASS  drc          3 of 3 items passed, 6562 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+and again on the filled GDS of the release commit e3a57e1 (run record "Density fill of the release
+1.1 block")::
+
+    c1d4a6c7e5fd96b1be8c356301602cb42c54dd135b867bc5ad2ab7baaa7c49a1  build/drc_extra_eco1/lph.gds
+    PASS  drc          3 of 3 items passed, 7529 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist (the kit's)
             note: density was not checked
 
@@ -233,18 +241,22 @@ The release build gave the same GDS (next section).
 Release 1.1 build
 -----------------
 
-The release commit is 02bda95. It was cloned into an empty folder with an empty build folder, and
+The first release commit, 02bda95, was cloned into an empty folder with an empty build folder, and
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt release 1.0 and the ECO from the committed files,
 ran the own checks of both releases beside the four sign-off runs, all with ``--release``, on eight
-threads, in 95.5 minutes. Every file came out as in the development build::
+threads, in 95.5 minutes, with the results below. The fill step moved the release commit to e3a57e1,
+and the same command on a clean clone of it took 122.5 minutes (with the wrap run among the own
+checks, and a CI run beside it for the first hour). It gave the same verdicts, records and own
+check results as below, and every file as in the development build::
 
     synthesized netlist 1.0   22b87e3e04ff4fb8...   equal
     routed DEF 1.0            54bb682f3c0c95f4...   equal
     GDS of lph 1.0            061efc051efb0169...   equal
     synthesized netlist 1.1   98090bdde8f1c839...   equal
     routed DEF 1.1            b9f558a959da34aa...   equal
-    GDS of lph 1.1            7eb1e109683f9160...   equal
-    GDS of lph_array 1.1      0da2bd694a07e5f1...   equal
+    GDS of lph 1.1, unfilled  7eb1e109683f9160...   equal
+    GDS of lph 1.1, filled    c1d4a6c7e5fd96b1...   equal (e3a57e1)
+    GDS of lph_array 1.1      25b0af5fc5413dd7...   equal to the fill record's (e3a57e1)
 
 The own checks gave the figures above for release 1.1 and those of the release 1.0 record for 1.0
 (clock skew 0.554 ns at slow, flat timing +0.375 ns and +0.101 ns, Liberty within 33.3 ps), every

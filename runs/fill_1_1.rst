@@ -159,9 +159,25 @@ found no marker.
 Not checked
 -----------
 
-- The kit's extra rules, which hold the fill's own widths and spaces (AFil.a, a1, b, GFil.a to j and
-  MFil.a1, b), were not run on the filled block itself, since the array's run keeps it a black box.
-  Only the one-off run of the filler rules covers them, on the block's GDS and on the array's. ``make
-  eco-drc-extra`` runs the whole extra deck on the block (about 100 minutes on one core).
-- The whole sign-off of ``lph_eco1`` and ``lph_array_eco1`` was not run on the filled layouts, only the
-  drc, lvs and density checks above.
+- The array's DRC keeps the blocks as black boxes, so the fill's spacing across two abutted blocks
+  rests on the keep-out from the die edge. The one-off run of the kit's filler rules on the merged
+  array is not part of the flow.
+
+Later runs
+----------
+
+``make eco-drc-extra``, the kit's main and extra decks on one core, which hold the fill's own widths
+and spaces (AFil.a, a1, b, GFil.a to j, MFil.a1, b), passed on the filled GDS ``c1d4a6c7...`` with 0
+errors in 7,529 s. ``make eco-density`` on the development build, with TM2.c alone pending::
+
+    OPEN  drc          3 of 4 items passed, 1566 s
+
+The release build of commit e3a57e1 (``make signoff SIGNOFF_FLAGS=--release`` from a clean clone)
+gave the same filled GDS and the whole runs on it::
+
+    PASS  lvs          10 of 10 items passed, 1316 s
+    PASS  drc          3 of 3 items passed, 1374 s
+    SIGNOFF PASS lph_eco1: 31 passed; not applicable: rebuilt, levels, faults
+    PASS  lvs          10 of 10 items passed, 1020 s
+    PASS  drc          3 of 3 items passed, 1867 s
+    SIGNOFF PASS lph_array_eco1: 32 passed; not applicable: rebuilt, faults

@@ -16,13 +16,15 @@ check passing (run record "Release 1.0 build").
 **Release 1.1 adds the register `OVERFLOW_LINES` and design version 2, as a functional ECO on the
 routed release 1.0 block** (run record "Release 1.1, a functional ECO"). The ECO added 375 cells,
 removed 106, moved none and rerouted 1,143 nets. `lph_eco1` and `lph_array_eco1` are its sign-off
-configurations. From a clean checkout of the release commit 02bda95, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO with the same netlists, DEFs and GDS files as
-before, passed every own check of both releases, and gave SIGNOFF PASS with `--release` for `lph`,
-`lph_array`, `lph_eco1` and `lph_array_eco1` (95.5 minutes on eight threads, run record "Release
-1.1, a functional ECO"). **Release 1.1 is signed off at both levels with one item open:** the kit's density rules, which the whole runs leave out, fail on 11 rules of the block, whose
-GDS has no Activ or metal fill. They stand in `signoff/pending` and run on their own in `make
-eco-density`; their figures and cause are in the open items below.
+configurations. A fill step adds Activ, GatPoly, Metal1 to Metal5 and TopMetal1 fill to the ECO'd
+block's GDS (run record "Density fill of the release 1.1 block"). From a clean checkout of the release
+commit e3a57e1, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO with the same
+netlists, DEFs and GDS files as the development build, passed every own check of both releases, and
+gave SIGNOFF PASS with `--release` for `lph`, `lph_array`, `lph_eco1` and `lph_array_eco1`
+(122.5 minutes on eight threads, the wrap run among the own checks, run record "Release 1.1, a functional ECO"). **Release 1.1 is
+signed off at both levels with one item open:** of the kit's density rules, which the whole runs leave
+out and `make eco-density` runs, TM2.c fails on the block, because TopMetal2 over the blocks belongs
+to the array top's supply grid. It stands in `signoff/pending`.
 
 ![lph of release 1.1, the ECO's cells in red](runs/lph_eco1.png)
 
@@ -45,7 +47,7 @@ copy of the sources.
 
 ## Targets and results
 
-The release 1.1 figures come from the release build of commit 02bda95: its whole sign-off runs of
+The release 1.1 figures come from the release build of commit e3a57e1: its whole sign-off runs of
 `lph_eco1` and `lph_array_eco1` with `--release` and the project's own checks on it (`make
 eco-checks`), which gave the same figures as the runs on the development build of the same files. The
 release 1.0 figures, given where they differ, come from the layout of commit f7247ee, the whole runs
@@ -75,8 +77,8 @@ of `lph` and `lph_array` on it and the own checks on that build, which the relea
 | Static IR drop in the block | 2% | 0.131% | | signoff ir |
 | Static IR drop at the array top | 1% | 0.096%, with 81.78 mW in each block | 0.096% | signoff ir, whole run of the array |
 | DRC, LVS, antennas, router checks of the block | none | none | | signoff drc, lvs, antenna, routing |
-| DRC with the kit's extra rules | none | 0 errors (on the release build's GDS, `7eb1e109...`) | 0 errors | `make eco-drc-extra`, `make drc-extra` |
-| Density of the block after fill | the kit's rules | 11 rules fail: no Activ or metal fill in the GDS (open items) | not checked | `make eco-density` |
+| DRC with the kit's extra rules | none | 0 errors (on the filled GDS `c1d4a6c7...`, 7,529 s on one core) | 0 errors | `make eco-drc-extra`, `make drc-extra` |
+| Density of the block after fill | the kit's rules | every rule but TM2.c passes: Activ 36.50%, Metal1 to Metal5 40.57, 36.07, 39.26, 44.10 and 52.46%, TopMetal1 36.08%; TopMetal2 0% (open items) | not checked, no fill | `make eco-density` |
 | Power | | 81.78 mW on the workload at typical (20.0 mW of it in the clock tree) | 81.47 mW | signoff power |
 | Liberty against the routed macro in the array | 50 ps | 33.3 ps | | `make check_liberty`, `make eco-checks` |
 | Flat timing of the array | met | setup +0.342 ns, hold +0.101 ns | setup +0.375 ns | `make flat_timing`, `make eco-checks` |
@@ -94,13 +96,12 @@ section Floorplan).
 
 ## Open items and known weaknesses
 
-- Density of release 1.1: the kit's density rules fail on 11 rules (`signoff/pending`). The block's
-  GDS has filler cells but no Activ, poly or metal fill, so Activ (33.54%), Metal1 to Metal5 (34.35,
-  27.07, 30.32, 34.40 and 11.46%) and TopMetal1 (5.69%) stay under their global minimum of 35% (25% for
-  TopMetal1), and 14, 1 and 21 windows of 800 µm fall under 25% on Metal2, Metal3 and Metal5. The SRAMs
-  are not the cause: the density deck reads their layouts. TopMetal2 (0% against 25%) belongs to the
-  array top's supply grid over the blocks, so only the chip's fill can meet that rule. A fill step in
-  the block's GDS is the fix for the others; release 1.0 was not checked for density either.
+- Density of release 1.1: TM2.c fails on the block (`signoff/pending`). TopMetal2 (0% against 25%)
+  belongs to the array top's supply grid over the blocks, so the fill step draws none and only the
+  chip's fill can meet that rule. Every other density rule passes on the filled GDS. The kit's own fill
+  scripts fill only inside a seal ring, so the block's fill step is a script of its own with the kit's
+  patterns and keep-outs (run record "Density fill of the release 1.1 block"). Release 1.0's GDS has no
+  fill and was not checked for density.
 - Mutants on release 1.1: at the block three of the 30 drawn at large and one of the 20 drawn in
   control logic survive (2, 9, 13 and 102), and at the array three and one (14, 15, 26 and 99), the
   same as in release 1.0. None of them can be caught at the ports. 2 and 102 make the core resend an
@@ -116,8 +117,6 @@ section Floorplan).
 - The array's frozen check starts from its release netlist, because the sign-off refuses a start
   equal to the final layout; its placement, wiring, pins and outline rest on `make eco-array-def`,
   which compares the DEF with the release's byte for byte.
-- `.ci/run` gained the ECO steps, each of which ran on the development build, but the whole script was
-  not run from a fresh clone for release 1.1.
 
 ## Layout of the repository
 
@@ -164,8 +163,8 @@ the content of its inputs changes.
 
 Release 1.1 is built from the same files: `make eco-src` applies the patches in `eco/` to a copy under
 `build/lph_eco1/src`, `eco-synth` synthesizes it, `eco-patch` finds the changed registers' cones,
-`eco-layout` runs the ECO stage on the routed release 1.0 database, and `eco-gds`, `eco-views`,
-`eco-chains` and `eco-array-gds` follow. `make signoff` builds and signs off both releases and runs the
+`eco-layout` runs the ECO stage on the routed release 1.0 database, `eco-gds` streams and fills the
+GDS, and `eco-views`, `eco-chains` and `eco-array-gds` follow. `make signoff` builds and signs off both releases and runs the
 own checks of both (`make eco-checks` and `make eco-array-def` for 1.1). `make eco-handoff
 eco-handoff-check` packages release 1.1 in `build/handoff/lph_eco1/`. The own checks of `make
 signoff` include `make eco-wrap`, the wrap of `OVERFLOW_LINES` (32 minutes on one core). Two runs stand
@@ -177,7 +176,8 @@ flow, the ECO block's gate-level, layout, timing, equivalence and frozen groups,
 clock, scan, equivalence and four-state checks and the identity of the array's DEF. It leaves to
 `make signoff` the whole runs, DRC, LVS, IR drop and power, the array's runs on the ECO block (flat
 timing, Liberty, TopMetal2 spacing, scan flush of the array, four-state check of the array), the wrap
-run and the two runs above.
+run and the two runs above. From a fresh clone with an empty home folder, `.ci/run` passed its 20 steps in
+3,981 s on commit e3a57e1.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
