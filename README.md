@@ -21,8 +21,8 @@ block's GDS (run record "Density fill of the release 1.1 block"). From a clean c
 commit e3a57e1, `make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO with the same
 netlists, DEFs and GDS files as the development build, passed every own check of both releases, and
 gave SIGNOFF PASS with `--release` for `lph`, `lph_array`, `lph_eco1` and `lph_array_eco1`
-(122.5 minutes on eight threads, the wrap run among the own checks, run record "Release 1.1, a functional ECO"). **Release 1.1 is
-signed off at both levels with one item open:** of the kit's density rules, which the whole runs leave
+(122.5 minutes on eight threads with the wrap run among the own checks, run record "Release 1.1, a
+functional ECO"). **Release 1.1 is signed off at both levels with one item open:** of the kit's density rules, which the whole runs leave
 out and `make eco-density` runs, TM2.c fails on the block, because TopMetal2 over the blocks belongs
 to the array top's supply grid. It stands in `signoff/pending`.
 
