@@ -228,3 +228,4 @@ include mk/equiv.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_checks.mk
+include mk/grade.mk
