@@ -175,6 +175,16 @@ reason = "release 1.1 is a functional ECO on the routed release 1.0 block: the c
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# Power on the sustained part of the workload at 8.771 ns, from the second line's first write into a
+# line buffer to the last line's last write, rather than over the fill and set-up before it. The power
+# run weighs each SRAM's read and write states by its enables' duty cycles taken one by one, while the
+# enables move together, and so counts about 9% fewer accesses than the bench makes in that window; the
+# rest is added to each SRAM here (run record "SRAM power of the block").
+[power]
+from_ns = 108100
+to_ns = 171280
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.0
+
 # The kit's extra rules run on one core and took 72 minutes on this die; a release leaves them out
 # above 10,000 cells, and they passed on the routed block in the first two whole runs.
 [decks]
