@@ -1,13 +1,23 @@
 # Flat timing of the array and the block's Liberty views against its layout
 
 FLAT_BUILD := build/flat
-FLAT_INPUTS := $(FLAT_BUILD)/lph_array.v $(BUILD)/final/lph.odb constraints/lph_array_func.sdc
+FLAT_SDC := constraints/lph_array_func.sdc
+FLAT_INPUTS := $(FLAT_BUILD)/lph_array.v $(BUILD)/final/lph.odb $(FLAT_SDC)
 LIBERTY_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/views/lph_$(corner).lib)
+
+# Router threads of these runs alone, kept from the prerequisites so that no stage hash changes
+FLAT_THREADS := $(THREADS)
+ifeq ($(filter $(FLAT_THREADS),1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16),)
+$(error FLAT_THREADS must be a count of 1 to 16, not '$(FLAT_THREADS)')
+endif
 
 .PHONY: flat_timing check_liberty
 
-# Both scripts take the block's layout and views from BUILD_DIR, and write where FLAT_OUT names.
+# Both scripts take the block's layout and views from BUILD_DIR, read the array's constraints from FLAT_SDC
+# and write where FLAT_OUT names.
 flat_timing check_liberty: export FLAT_OUT = $(FLAT_BUILD)
+flat_timing check_liberty: export FLAT_SDC := $(FLAT_SDC)
+flat_timing check_liberty $(FLAT_BUILD)/lph_array.v: private THREADS := $(FLAT_THREADS)
 
 # Netlist of the routed array with its antenna diodes, which its parasitics name
 $(FLAT_BUILD)/lph_array.v: build/lph_array/final/lph_array.def flow/lph_array/write_views.tcl

@@ -1,6 +1,10 @@
 # Clock tree targets of the routed lph at one corner
 
-source flow/lph/settings.tcl
+set settings flow/lph/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    set settings $::env(CHECK_SETTINGS)
+}
+source $settings
 set corner $::env(CHECK_CORNER)
 set layout_def $build/final/$design.def
 if {[info exists ::env(CHECK_DEF)]} {
@@ -19,6 +23,37 @@ set most_sram_lead 0.3
 set max_port_offset 0.3
 if {[info exists ::env(CHECK_MAX_SKEW)]} {
     set max_skew $::env(CHECK_MAX_SKEW)
+}
+
+# SRAM lead window
+# CHECK_SRAM_LEAD sets the window, CHECK_SRAM_LEAD_CORNERS the corners that it holds at (the lead need only
+# be positive at the others), and CHECK_SRAM_LEAD_DERATED=1 judges the lead after derate instead of on
+# mean arrivals.
+set lead_corners {slow typ fast}
+set lead_derated 0
+if {[info exists ::env(CHECK_SRAM_LEAD)]} {
+    if {[llength $::env(CHECK_SRAM_LEAD)] != 2} {
+        error "CHECK_SRAM_LEAD must hold two figures, not '$::env(CHECK_SRAM_LEAD)'"
+    }
+    lassign $::env(CHECK_SRAM_LEAD) least_sram_lead most_sram_lead
+}
+if {![string is double -strict $least_sram_lead] || ![string is double -strict $most_sram_lead]
+        || $least_sram_lead < 0.0 || $least_sram_lead >= $most_sram_lead} {
+    error "SRAM lead window '$least_sram_lead $most_sram_lead' must run from a least lead of 0 or more up to a larger most lead"
+}
+if {[info exists ::env(CHECK_SRAM_LEAD_CORNERS)]} {
+    set lead_corners $::env(CHECK_SRAM_LEAD_CORNERS)
+}
+foreach lead_corner $lead_corners {
+    if {$lead_corner ni {slow typ fast}} {
+        error "CHECK_SRAM_LEAD_CORNERS names an unknown corner '$lead_corner'"
+    }
+}
+if {[info exists ::env(CHECK_SRAM_LEAD_DERATED)]} {
+    set lead_derated $::env(CHECK_SRAM_LEAD_DERATED)
+}
+if {$lead_derated ni {0 1}} {
+    error "CHECK_SRAM_LEAD_DERATED must be 0 or 1, not '$lead_derated'"
 }
 
 set failures 0
@@ -137,10 +172,73 @@ foreach clock $clock_ports {
         $corner $clock [expr {$latest - $earliest}] $max_skew]
 }
 
+# Clock path of a sink pin: the driving pins from the sink back to the clock port, nearest first
+proc clock_path {pin} {
+    set path {}
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            if {[llength [get_ports -quiet -of_objects $net]]} {
+                return $path
+            }
+            error "no driver on the clock net of [get_full_name $pin]"
+        }
+        set cell [get_cells -of_objects $driver]
+        # Leads are compared on rising edges, which an inverter would swap.
+        if {[string match sg13g2_inv* [get_property $cell ref_name]]} {
+            error "inverter [get_full_name $cell] on the clock path of [get_full_name $pin]"
+        }
+        lappend path $driver
+        set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {![llength $pin]} {
+            set pin [get_pins -quiet -of_objects $cell -filter "name == A"]
+        }
+        if {![llength $pin]} {
+            error "[get_full_name $cell] on a clock path has no CLK or A input"
+        }
+    }
+    error "clock path of [get_full_name $pin] is longer than 64 cells"
+}
+
+# Derated lead of a capture flop over its SRAM, from the last pin that both clock paths share: least with
+# the flop's branch early and the SRAM's late, as the read path sees it, and most the other way round
+proc derated_lead {flop_pin sram_pin sram_names} {
+    set common ""
+    foreach driver [clock_path $flop_pin] {
+        if {[get_full_name $driver] in $sram_names} {
+            set common $driver
+            break
+        }
+    }
+    if {$common eq ""} {
+        error "[get_full_name $flop_pin] shares no clock buffer with [get_full_name $sram_pin]"
+    }
+    set values {}
+    foreach pin [list $flop_pin $sram_pin $common] {
+        foreach property {arrival_min_rise arrival_max_rise} {
+            set value [get_property $pin $property]
+            if {![string is double -strict $value] || abs($value) > 1e6} {
+                error "no clock arrival at [get_full_name $pin]"
+            }
+            lappend values $value
+        }
+    }
+    lassign $values flop_early flop_late sram_early sram_late common_early common_late
+    list [expr {($flop_early - $common_early) - ($sram_late - $common_late)}] \
+        [expr {($flop_late - $common_late) - ($sram_early - $common_early)}]
+}
+
 # SRAM clock lead
-# Every capture register behind A_DOUT must see its clock 0.1 to 0.3 ns after the SRAM's own A_CLK.
+# Every capture register behind A_DOUT must see its clock after the SRAM's own A_CLK, within the window at
+# the window's corners (0.1 to 0.3 ns at every corner by default).
+set lead_basis [expr {$lead_derated ? "after derate" : "on mean arrivals"}]
 foreach sram $sram_cells {
-    set sram_clock [arrival [get_pins -of_objects $sram -filter "name == A_CLK"]]
+    set sram_pin [get_pins -of_objects $sram -filter "name == A_CLK"]
+    set sram_clock [arrival $sram_pin]
+    if {$lead_derated} {
+        set sram_names [lmap driver [clock_path $sram_pin] {get_full_name $driver}]
+    }
     set leads {}
     foreach data_pin [get_pins -of_objects $sram -filter "name =~ A_DOUT*"] {
         foreach load [get_pins -of_objects [get_nets -of_objects $data_pin] -filter "direction == input"] {
@@ -148,16 +246,30 @@ foreach sram $sram_cells {
             if {[get_property $flop ref_name] ni $scan_flop_sizes} {
                 error "[get_full_name $data_pin] drives [get_full_name $load], not a capture flop"
             }
-            lappend leads [expr {[arrival [clock_pin $flop]] - $sram_clock}]
+            if {$lead_derated} {
+                lappend leads {*}[derated_lead [clock_pin $flop] $sram_pin $sram_names]
+            } else {
+                lappend leads [expr {[arrival [clock_pin $flop]] - $sram_clock}]
+            }
         }
     }
-    if {[llength $leads] != 64} {
-        error "[get_full_name $sram] has [llength $leads] capture registers"
+    if {[llength $leads] != ($lead_derated ? 128 : 64)} {
+        error "[get_full_name $sram] has [expr {$lead_derated ? [llength $leads] / 2 : [llength $leads]}] capture registers"
     }
     lassign [summary $leads] least most
-    check [expr {$least >= $least_sram_lead && $most <= $most_sram_lead}] \
-        [format "%s %s leads its capture registers by %.3f to %.3f ns (limits %.1f to %.1f)" \
-            $corner [get_full_name $sram] $least $most $least_sram_lead $most_sram_lead]
+    if {$corner ni $lead_corners} {
+        check [expr {$least > 0.0}] \
+            [format "%s %s leads its capture registers by %.3f to %.3f ns %s (must be positive)" \
+                $corner [get_full_name $sram] $least $most $lead_basis]
+    } elseif {$lead_derated} {
+        check [expr {$least >= $least_sram_lead && $most <= $most_sram_lead}] \
+            [format "%s %s leads its capture registers by %.3f to %.3f ns %s (limits %g to %g)" \
+                $corner [get_full_name $sram] $least $most $lead_basis $least_sram_lead $most_sram_lead]
+    } else {
+        check [expr {$least >= $least_sram_lead && $most <= $most_sram_lead}] \
+            [format "%s %s leads its capture registers by %.3f to %.3f ns (limits %g to %g)" \
+                $corner [get_full_name $sram] $least $most $least_sram_lead $most_sram_lead]
+    }
 }
 
 # Port registers

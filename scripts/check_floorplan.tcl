@@ -1,6 +1,10 @@
 # Floorplan and scan targets of the placed lph, for CI
 
-source flow/lph/settings.tcl
+set settings flow/lph/settings.tcl
+if {[info exists ::env(CHECK_SETTINGS)]} {
+    set settings $::env(CHECK_SETTINGS)
+}
+source $settings
 set placed_def $build/place/$design.def
 if {[info exists ::env(CHECK_DEF)]} {
     set placed_def $::env(CHECK_DEF)
@@ -19,6 +23,28 @@ set least_south_gap 150.0
 set least_lane_band 400.0
 set buffer_masters {sg13g2_buf_* sg13g2_dlygate*}
 set inverter_masters {sg13g2_inv_*}
+
+# A build on the frozen outline with more cells than it was derived for reports its utilization as a figure
+# (CHECK_UTILIZATION=figure) beside the outline's own target instead of being held to it.
+set utilization_mode target
+if {[info exists ::env(CHECK_UTILIZATION)]} {
+    set utilization_mode $::env(CHECK_UTILIZATION)
+}
+if {$utilization_mode ni {target figure}} {
+    error "CHECK_UTILIZATION must be target or figure, not '$utilization_mode'"
+}
+
+# The lane band's packing is checked only when CHECK_LANE_DENSITY gives its bound.
+set lane_density_limit ""
+if {[info exists ::env(CHECK_LANE_DENSITY)]} {
+    set lane_density_limit $::env(CHECK_LANE_DENSITY)
+    if {$lane_density_limit eq "place_density"} {
+        set lane_density_limit $place_density
+    }
+    if {![string is double -strict $lane_density_limit] || $lane_density_limit <= 0.0 || $lane_density_limit > 1.0} {
+        error "CHECK_LANE_DENSITY must be a fraction in (0, 1] or place_density, not '$::env(CHECK_LANE_DENSITY)'"
+    }
+}
 
 # Open items
 # A miss listed in signoff/pending under its key is reported as open and does not fail the check. A listed
@@ -135,10 +161,17 @@ while {[gets $file line] >= 0} {
 close $file
 set core_area [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin)}]
 set utilization [expr {100.0 * $cell_area / ($core_area - $sram_area)}]
-check [expr {$components > 0 && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "starting utilization %.2f%% against %.1f%% +- %.1f (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
-        $utilization $target_utilization $utilization_tolerance $cell_area $sram_area $core_area] \
-    lph_utilization
+if {$utilization_mode eq "target"} {
+    check [expr {$components > 0 && abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+        [format "starting utilization %.2f%% against %.1f%% +- %.1f (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+            $utilization $target_utilization $utilization_tolerance $cell_area $sram_area $core_area] \
+        lph_utilization
+} elseif {$components == 0 || $cell_area <= 0.0} {
+    check 0 "starting utilization: no standard cells in $floorplan_def"
+} else {
+    puts [format "FIGURE starting utilization %.2f%% on the fixed outline, against the outline's %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2)" \
+        $utilization $target_utilization $cell_area $sram_area $core_area]
+}
 
 # SRAMs
 set core_x0 $core_margin
@@ -214,6 +247,47 @@ lassign [sram_box [lindex $lowest_row 0]] x0 lowest_y0 x1 lowest_y1
 check [expr {$lum_y0 - $middle_y1 >= $north_channel - 4.0}] [format "channel of %.1f um under the LUM row" [expr {$lum_y0 - $middle_y1}]]
 check [expr {$turned_x0 - $middle_x1 >= $turned_channel}] [format "channel of %.1f um west of %s" [expr {$turned_x0 - $middle_x1}] $turned_sram]
 check [expr {$middle_y0 - $lowest_y1 >= $least_lane_band}] [format "lane band of %.1f um between the middle and lowest rows" [expr {$middle_y0 - $lowest_y1}]]
+
+# Lane band packing
+# Standard-cell density of the rows between the lowest row's halo and the middle row's halo, against the
+# bound in CHECK_LANE_DENSITY (a fraction, or place_density for the flow's own setting). Global placement
+# fills no bin beyond place_density, so a band whose mean comes up to that figure is full, and further lane
+# logic spills into the channels, away from its pins. Fill and decap cells hold no logic and are left out.
+if {$lane_density_limit ne ""} {
+    set band_y0 [expr {round(($lowest_y1 + $sram_halo) * $dbu)}]
+    set band_y1 [expr {round(($middle_y0 - $sram_halo) * $dbu)}]
+    set band_rows 0
+    set band_row_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+            incr band_rows
+            set band_row_area [expr {$band_row_area + [$box dx] * double([$box dy]) / $dbu / $dbu}]
+        }
+    }
+    set band_cells 0
+    set band_cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box yMin] >= $band_y0 && [$box yMax] <= $band_y1} {
+            incr band_cells
+            set band_cell_area [expr {$band_cell_area + [dict get $area_of [$master getName]]}]
+        }
+    }
+    if {$band_rows == 0 || $band_cells == 0} {
+        check 0 "lane band packing: $band_rows rows and $band_cells cells between [expr {$band_y0 / double($dbu)}] and [expr {$band_y1 / double($dbu)}] um"
+    } else {
+        set band_density [expr {$band_cell_area / $band_row_area}]
+        check [expr {$band_density <= $lane_density_limit}] \
+            [format "lane band packing %.3f (limit %.3f, place_density %.2f): %d cells, %.0f um2 in %d rows of %.0f um2, %.1f um from y %.1f" \
+                $band_density $lane_density_limit $place_density $band_cells $band_cell_area $band_rows $band_row_area \
+                [expr {($band_y1 - $band_y0) / double($dbu)}] [expr {$band_y0 / double($dbu)}]]
+    }
+}
 
 # Pocket fence
 set pocket_cells 0

@@ -154,8 +154,12 @@ if {$view eq "model"} {
     }
 }
 
+set sdc constraints/lph_array_func.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+    set sdc $::env(FLAT_SDC)
+}
 set ::clock_tree_built 1
-read_sdc constraints/lph_array_func.sdc
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 # The block bounds its crossings between clk and cfg_clk without clock latency, which a model can't
 # express. They are left out on both sides, so that only synchronous arcs are compared.

@@ -275,6 +275,10 @@ foreach name $hop_names selection $hop_selections hop {0 1 2 3} {
             error "chain hop '$name' has no $side path"
         }
         dict set figures hop${hop}_$side [tcl::mathfunc::min {*}[lmap end $ends {get_property $end slack}]]
+        say [format "chain hop %-22s %s %-5s slack %.3f" $name $step $side [dict get $figures hop${hop}_$side]]
+        set channel [open $out/flat_${step}_hops.rpt a]
+        puts $channel "Chain hop $name, $side at $step"
+        close $channel
         report_checks {*}$selection -path_delay $delay -format full_clock -digits 3 >> $out/flat_${step}_hops.rpt
     }
 }
