@@ -199,20 +199,23 @@ early: $(BUILD)/place/$(DESIGN).odb array-synth
 	signoff run signoff/lph.toml --early $(BUILD)/place/$(DESIGN).def -j 4
 	signoff run signoff/lph_array.toml --early build/lph_array/synth/lph_array.v -j 4
 
-# Full sign-off of both levels of release 1.0 and of release 1.1 from the committed sources, with the
-# project's own checks of both builds. A release build passes SIGNOFF_FLAGS=--release.
+# Full sign-off of both levels of releases 1.0, 1.1 and 2.0 from the committed sources, with the
+# project's own checks of every build. A release build passes SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 
 # The own checks read only finished layouts and write their own folders, so they run beside the
 # sign-off runs, with their output in build/own_checks.log.
-signoff: finish gds views array eco-gds eco-views eco-chains eco-array-gds
+signoff: finish gds views array eco-gds eco-views eco-chains eco-array-gds grade-layout grade-gds grade-views grade-array-gds
 	status=0; \
-	{ $(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop \
-	  && $(MAKE) -k eco-checks eco-array-def eco-wrap; } > build/own_checks.log 2>&1 & checks=$$!; \
+	{ $(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop; \
+	  first=$$?; $(MAKE) -k eco-checks eco-array-def eco-wrap; second=$$?; $(MAKE) -k grade-checks grade-array-def; \
+	  test $$? -eq 0 -a $$first -eq 0 -a $$second -eq 0; } > build/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/lph.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lph_array_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lph_120.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lph_array_120.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	wait $$checks || { echo "own checks failed, see build/own_checks.log"; status=1; }; \
 	grep -E '^(PASS|FAIL)|passed|failed|EQUIVALENT|Verdict' build/own_checks.log; \
 	exit $$status
@@ -229,3 +232,4 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/eco_checks.mk
 include mk/grade.mk
+include mk/grade_checks.mk

@@ -40,10 +40,12 @@ set spine_outputs [get_ports {pix_ready code_valid code_sol code_data[*] code_bl
 set_input_delay {*}$outside -max 3.75 $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs
 # The array top has no registers, so its port budgets count from its clock port, and the block's
-# insertion delay (2.05 ns at slow in release 1.x) and the array's trunk (0.84 ns) come before every output
+# insertion delay (2.05 ns at slow in release 1.x) and the array's trunk (0.78 ns) come before every output
 # there. With the specification's 3.9 ns outside, the 0.26 ns uncertainty and 0.25 ns for the array's port
-# buffers, an output must reach its pin 8.333 - 3.9 - 0.26 - 0.25 - 2.89 = 1.03 ns after its register's
-# clock, so the budget asks for 1.0 ns.
+# buffers, an output must reach its pin 8.333 - 3.9 - 0.26 - 0.25 - 0.78 - 2.05 = 1.09 ns after its
+# register's clock, or 0.89 ns if the trunk and the insertion take the full 5% late derate on top. The
+# budget asks for 1.0 ns. Release 1.1's outputs took 1.03 ns, and the array top on its views at 8.333 ns
+# still met the 3.9 ns with 0.22 ns to spare, so the array's own timing decides the rest.
 set_output_delay {*}$outside -max 7.07 $spine_outputs
 set_output_delay {*}$outside -min 0.0 $spine_outputs
 
@@ -55,9 +57,8 @@ set chain_outputs [get_ports chain_e_*]
 # copies' unshared insertion. The input keeps release 1.x's 4.0 ns inside.
 set_input_delay {*}$outside -max 4.07 $chain_inputs
 set_input_delay {*}$outside -min 0.0 $chain_inputs
-# The last block's chain outputs are the array's, with 3.1 ns outside: after the trunk and the insertion
-# (2.89 ns), the port buffers (0.25 ns) and the uncertainty, 1.83 ns are left from the register's clock to
-# the pin, so the budget asks for 1.8 ns, and a hop takes 5.8 ns of its 7.77.
+# The last block's chain outputs are the array's, with 3.1 ns outside, which leaves 1.89 ns after the
+# register's clock by the same count. The budget asks for 1.8 ns, and a hop takes 5.8 ns of its 7.77.
 set_output_delay {*}$outside -max 6.27 $chain_outputs
 set_output_delay {*}$outside -min 0.0 $chain_outputs
 

@@ -104,3 +104,16 @@ grade-check: grade-src
 
 grade-early: $(GRADE)/place/lph.odb
 	signoff run signoff/lph_120.toml --early $(GRADE)/place/lph.def -j 4 --out build/signoff/lph_120.early
+
+# Hand-off package of the grade: the release rules on the grade's layout, views and sign-off run, with
+# the patches, the grade's flow and constraints among the sources that the manifest ties to the commit
+.PHONY: handoff-120 handoff-120-check
+
+GRADE_HANDOFF_SETTINGS = HANDOFF_LAYOUT=$(GRADE)/final HANDOFF_VIEWS=$(GRADE)/views FLOW=$(GRADE_FLOW) \
+  HANDOFF_SIGNOFF=build/signoff/$(GRADE_NAME) HANDOFF_EQUIV=$(GRADE)/checks/equiv/final HANDOFF=build/handoff/$(GRADE_NAME) \
+  HANDOFF_SDC_func=$(GRADE_SDC) \
+  HANDOFF_SOURCES="$(HANDOFF_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES) $(wildcard $(GRADE_FLOW)/*.tcl) $(GRADE_FLOW)/gds.py flow/$(ECO_NAME)/fill.py scripts/grade_design.py"
+
+handoff-120 handoff-120-check: handoff-120%:
+	$(MAKE) $(addprefix -o ,$(GRADE)/final/lph.odb $(GRADE)/final/lph.gds $(GRADE_VIEWS) $(GRADE)/checks/equiv/final/passed) \
+	  $(GRADE_HANDOFF_SETTINGS) handoff$*

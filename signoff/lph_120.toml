@@ -22,6 +22,16 @@ reason = "the 120 MHz grade replaces the release 1.1 macro by its views alone, s
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# Power on the sustained part of the workload at 8.333 ns, from the second line's first write into a
+# line buffer to the last line's last write, rather than over the fill and set-up before it. The power
+# run weighs each SRAM's read and write states by its enables' duty cycles taken one by one, while the
+# enables move together, and so counts about 9% fewer accesses than the bench makes in that window; the
+# rest is added to each SRAM here (run record "SRAM power of the block").
+[power]
+from_ns = 107290
+to_ns = 167310
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.05
+
 # The kit's extra rules run on one core and took 72 minutes on this die; a release leaves them out
 # above 10,000 cells, and they passed on the routed block in the first two whole runs.
 [decks]

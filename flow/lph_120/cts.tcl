@@ -142,6 +142,22 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
     -sink_clustering_size $clock_cluster_size {*}$::env(PNR_CTS_OPTIONS)
 report_cts -out_file $out/cts.rpt
 
+# SRAM branch delay
+# The pocket lanes' registers come last (2.1 ns at slow) and the SRAM clock pins, which lead their capture
+# registers, come first (1.5 ns), so the two ends of the tree stood 0.60 ns apart. A buffer ahead of each
+# SRAM branch root moves the SRAM pin and its capture registers later together, which narrows the skew
+# and keeps the read lead. It is added after the tree, which would otherwise balance it away.
+foreach name [dict keys $sram_wrappers] {
+    set root [get_cells clkbuf_${name}_root]
+    lassign [[$block findInst clkbuf_${name}_root] getLocation] root_x root_y
+    unset_dont_touch $root
+    insert_buffer -buffer_cell $sram_branch_delay -load_pins [get_pins -of_objects $root -filter "name == A"] \
+        -location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]] \
+        -buffer_name clkbuf_${name}_delay -net_name clknet_${name}_delay
+    set_dont_touch $root
+}
+set_dont_touch [get_cells clkbuf_*_delay*]
+
 # Constraints on the built tree
 # Port budgets count from the mean arrival of the registers, which exists only now.
 set ::clock_tree_built 1

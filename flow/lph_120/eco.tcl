@@ -58,14 +58,135 @@ repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_path_exceptions -setup -to [all_outputs]
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Slew and load after the timing repairs
+# Buffers that the setup and hold repairs add come without the electrical margin.
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+
+# Scan inputs
+# Shift mode is timed at sign-off only. At fast its scan inputs reach the chains' first flops within
+# about a nanosecond of the port, against an insertion delay of about the same, so each first flop's scan
+# input gets a delay cell.
+set scan_hold_pins {}
+foreach port [get_ports scan_in*] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm X] getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend scan_hold_pins "[$inst getName]/SCD"
+            }
+        }
+    }
+}
+set scan_hold 0
+foreach pin $scan_hold_pins {
+    insert_buffer -buffer_cell $scan_hold_cell -load_pins [get_pins $pin] \
+        -buffer_name scan_hold[incr scan_hold] -net_name scan_hold_net$scan_hold
+}
+puts "delay cells before $scan_hold scan inputs"
+
 detailed_placement
 foreach inst $standing {
     $inst setPlacementStatus PLACED
 }
 check_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc $out/route_drc.rpt
+# Detours
+# In the crowded east gap the router can take a net far round: one pocket lane's net of 47 um came out
+# 3 mm long (0.69 pF, -2.2 ns). A net whose wire is over four times its pins' box and 300 um more loses
+# its wires and is routed again from a new global route, up to twice.
+proc detoured_nets {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set found {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net getSigType] ne "SIGNAL" || $wire eq "NULL"} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found_xy x y
+            if {$found_xy} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            lassign [$bterm getFirstPinLocation] found_xy x y
+            if {$found_xy} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] < 2} {
+            continue
+        }
+        set box [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {[$wire getLength] > 4 * $box + 300 * $dbu} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+# Detailed route of the open nets, then the detours again from new global routes, up to twice.
+proc route_clear {out} {
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $out/route_drc.rpt
+    for {set round 1} {$round <= 2} {incr round} {
+        set detoured [detoured_nets]
+        puts "detour round $round: [llength $detoured] nets"
+        if {[llength $detoured] == 0} {
+            break
+        }
+        global_route -start_incremental
+        foreach net $detoured {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+            -output_drc $out/route_drc.rpt
+    }
+    puts "detoured nets left: [llength [detoured_nets]]"
+}
+
+route_clear $out
+
+# Slew and load on the routed wires
+# The detailed routes can load a repair buffer beyond what its global route showed (326 fF against
+# 300 fF at sign-off), so slew and load are repaired once more on the extracted wires, with the other
+# cells held, and the touched nets are routed again.
+extract_parasitics -ext_model_file $rc_rules
+write_spef $out/${design}_electrical.spef
+read_spef $out/${design}_electrical.spef
+set standing {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend standing $inst
+    }
+}
+global_route -start_incremental
+repair_design -slew_margin $eco_electrical_margin -cap_margin $eco_electrical_margin
+detailed_placement
+foreach inst $standing {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+route_clear $out
 check_antennas -report_file $out/antenna.rpt
 
 write_db $out/$design.odb

@@ -54,12 +54,31 @@ foreach inst [$block getInsts] {
     }
 }
 set middle_row_y [tcl::mathfunc::min {*}[dict keys $middle_boxes]]
+set core_box [$block getCoreArea]
 set boxes [lsort -integer -index 0 [dict get $middle_boxes $middle_row_y]]
 for {set index 1} {$index < [llength $boxes]} {incr index} {
     set blockage [odb::dbBlockage_create $block [lindex $boxes [expr {$index - 1}] 1] $middle_row_y \
         [lindex $boxes $index 0] [lindex $boxes $index 2]]
     $blockage setMaxDensity 0
 }
+
+# North channel
+# At 8.333 ns the placer pulled lane logic into the channel under the LUM row, next to the capture
+# registers, and left 340 um wires down the middle row's gaps (lane 11 at -1.30 ns at global route). A
+# soft blockage holds the channel west of the pocket to 30% and sends that logic to the lane band.
+set lum_bottom [$core_box yMax]
+set lum_east 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq $sram_master && [$inst getOrient] eq "R0" && [$box yMax] == [$core_box yMax]} {
+        set lum_bottom [expr {min($lum_bottom, [$box yMin])}]
+        set lum_east [expr {max($lum_east, [$box xMax])}]
+    }
+}
+set channel [odb::dbBlockage_create $block [$core_box xMin] [lindex $boxes end 2] \
+    [expr {$lum_east + round($sram_halo * $dbu)}] $lum_bottom]
+$channel setMaxDensity $north_channel_density
+$channel setSoft
 
 # North-east pocket
 # The pocket between LUM2 and the turned LUM3, with the middle row's east gap below it, takes two whole
@@ -348,9 +367,142 @@ close $report
 
 # Timing-driven placement and repair
 global_placement -timing_driven -incremental -density $place_density
+# The DEF reader refuses a blockage that is both soft and partial, and the channel's work is done.
+odb::dbBlockage_destroy $channel
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Core reset tree
+# Repair had strung the core reset through a chain of up to 35 buffers. The release is instead spread by a
+# tree built like a clock branch: every sink sits the same number of levels below the reset synchroniser's
+# output, at most eight to a buffer, so that every flop leaves reset in the same cycle with margin to
+# spare. The first buffer stands at the test-mode bypass, the others at the middle of their groups. The
+# tree's nets are kept from later repair.
+proc reset_loads {net} {
+    set buffers {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            lassign [reset_loads [[$inst findITerm X] getNet]] more_buffers more_sinks
+            lappend buffers {*}$more_buffers
+            lappend sinks {*}$more_sinks
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    list $buffers $sinks
+}
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    list $x $y
+}
+
+# Splits a list of {x y iterm} into a number of groups of near-equal size, by halves of the longer extent.
+proc reset_groups {points count} {
+    if {$count <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set first [expr {$count / 2}]
+    set cut [expr {([llength $sorted] * $first + $count - 1) / $count}]
+    concat [reset_groups [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [reset_groups [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+proc reset_branch {points level} {
+    global reset_levels reset_count block dbu
+    if {$level == $reset_levels} {
+        set loads [lmap point $points { lindex $point 2 }]
+        set master $::reset_leaf_cell
+    } else {
+        # Each group below holds as many sinks as a subtree of the next level can take, so that the
+        # leaves drive nearly eight pins each.
+        set below [expr {8 ** ($reset_levels - $level)}]
+        set groups [reset_groups $points [expr {min(8, ([llength $points] + $below - 1) / $below)}]]
+        set loads [lmap group $groups { reset_branch $group [expr {$level + 1}] }]
+        set master [expr {$level == 0 ? $::reset_root_cell : $::reset_branch_cell}]
+    }
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [pin_xy $load] load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    if {$level == 0} {
+        lassign $::reset_root_xy x y
+    }
+    set name reset_tree_${level}_[incr reset_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+        $load connect $net
+    }
+    lappend ::reset_nets [$net getName]
+    return [$buffer findITerm A]
+}
+
+set release [$block findInst {u_core_reset_sync.release_n$_DFF_PN0_}]
+if {$release eq "NULL"} {
+    error "no core reset synchroniser"
+}
+set bypass ""
+foreach iterm [[[$release findITerm Q] getNet] getITerms] {
+    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+        set bypass [$iterm getInst]
+    }
+}
+if {$bypass eq ""} {
+    error "no test-mode bypass behind the core reset synchroniser"
+}
+set reset_root [[$bypass findITerm X] getNet]
+set reset_root_xy [pin_xy [$bypass findITerm X]]
+lassign [reset_loads $reset_root] old_buffers reset_sinks
+set points {}
+foreach sink $reset_sinks {
+    lappend points [list {*}[pin_xy $sink] $sink]
+    $sink disconnect
+}
+foreach buffer $old_buffers {
+    set net [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+set reset_levels 0
+for {set reach 8} {$reach < [llength $points]} {set reach [expr {$reach * 8}]} {
+    incr reset_levels
+}
+set reset_count 0
+set reset_nets [list [$reset_root getName]]
+set top [reset_branch $points 0]
+$top connect $reset_root
+puts [format "core reset tree: %d sinks, %d buffers removed, %d added on %d levels" \
+    [llength $points] [llength $old_buffers] $reset_count [expr {$reset_levels + 1}]]
+foreach name $reset_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
+
 detailed_placement
 check_placement
 write_db $out/$design.odb

@@ -91,9 +91,16 @@ set sram_strap_offset 5.0
 # Placement
 set signal_layers Metal2-Metal5
 set place_density 0.80
+# Share of the north channel, west of the pocket, that placement may fill
+set north_channel_density 30
 # No layer holds back capacity in the global route, because the buses through the SRAM gaps need nearly
 # every vertical track there.
 set route_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
+
+# Core reset tree, from the bypass at the synchroniser down to the flops
+set reset_root_cell sg13g2_buf_16
+set reset_branch_cell sg13g2_buf_8
+set reset_leaf_cell sg13g2_buf_4
 
 # Clock tree
 # The kit's Liberty allows a fanout of 8, clock nets included. The SRAM branch cells set the SRAM clock lead.
@@ -103,6 +110,7 @@ set clock_cluster_size 8
 set sram_branch_root sg13g2_buf_8
 set sram_branch_half sg13g2_buf_16
 set sram_branch_leaf sg13g2_buf_8
+set sram_branch_delay sg13g2_buf_4
 
 # Timing repair after the tree
 # Setup is repaired with a margin on the paths between registers, because the flow's extraction reads long
@@ -124,6 +132,8 @@ set eco_setup_margin 0.7
 set eco_hold_margin 0.1
 # Slew and capacitance keep 15% in hand for the 12% more capacitance of sign-off's slow extraction.
 set eco_electrical_margin 15
+# Delay cell before the first flop of each scan chain
+set scan_hold_cell sg13g2_dlygate4sd3_1
 
 # Finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
