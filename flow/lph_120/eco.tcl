@@ -57,7 +57,16 @@ set_false_path -setup -to [all_outputs]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_path_exceptions -setup -to [all_outputs]
 repair_timing -setup -skip_last_gasp
+# Hold at the array's inputs
+# The array keeps release 1.0's hold cells at its ports, sized for release 1.x's tree. The grade's tree
+# reaches the input registers later at fast, and flat timing of the array found pixel and chain inputs
+# short by up to 0.017 ns, so the hold repair asks more of the clk inputs than the block's own
+# constraints do, and the constraints are then put back.
+set array_input_hold 0.15
+set array_inputs [get_ports {pix_valid pix_sol pix_data[*] code_ready chain_w_*}]
+set_input_delay {*}[at_mean_arrival clk] -min -$array_input_hold $array_inputs
 repair_timing -hold -hold_margin $eco_hold_margin
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 $array_inputs
 
 # Slew and load after the timing repairs
 # Buffers that the setup and hold repairs add come without the electrical margin.
@@ -93,6 +102,22 @@ foreach pin $scan_hold_pins {
         -buffer_name scan_hold[incr scan_hold] -net_name scan_hold_net$scan_hold
 }
 puts "delay cells before $scan_hold scan inputs"
+
+# Chain inputs
+# The array keeps release 1.0's hold cells on its west chain ports, which were sized for release 1.x's
+# tree. The grade's tree reaches its chain registers later at fast, and flat timing of the array missed
+# hold there by 0.017 ns, so each chain input gets a delay cell behind its input buffer.
+set chain_hold 0
+foreach port [get_ports chain_w_*] {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+            insert_buffer -buffer_cell $scan_hold_cell -net [[[[$iterm getInst] findITerm X] getNet] getName] \
+                -buffer_name chain_hold[incr chain_hold] -net_name chain_hold_net$chain_hold
+        }
+    }
+}
+puts "delay cells behind $chain_hold chain inputs"
 
 detailed_placement
 foreach inst $standing {
