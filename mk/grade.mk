@@ -112,8 +112,21 @@ grade-early: $(GRADE)/place/lph.odb
 GRADE_HANDOFF_SETTINGS = HANDOFF_LAYOUT=$(GRADE)/final HANDOFF_VIEWS=$(GRADE)/views FLOW=$(GRADE_FLOW) \
   HANDOFF_SIGNOFF=build/signoff/$(GRADE_NAME) HANDOFF_EQUIV=$(GRADE)/checks/equiv/final HANDOFF=build/handoff/$(GRADE_NAME) \
   HANDOFF_SDC_func=$(GRADE_SDC) \
-  HANDOFF_SOURCES="$(HANDOFF_SOURCES) $(ECO_PATCHES) $(GRADE_PATCHES) $(wildcard $(GRADE_FLOW)/*.tcl) $(GRADE_FLOW)/gds.py flow/$(ECO_NAME)/fill.py scripts/grade_design.py"
+  HANDOFF_SOURCES="$(HANDOFF_SOURCES) $(GRADE_SDC) $(ECO_PATCHES) $(GRADE_PATCHES) $(wildcard $(GRADE_FLOW)/*.tcl) $(GRADE_FLOW)/gds.py flow/$(ECO_NAME)/fill.py scripts/grade_design.py"
 
 handoff-120 handoff-120-check: handoff-120%:
 	$(MAKE) $(addprefix -o ,$(GRADE)/final/lph.odb $(GRADE)/final/lph.gds $(GRADE_VIEWS) $(GRADE)/checks/equiv/final/passed) \
 	  $(GRADE_HANDOFF_SETTINGS) handoff$*
+
+# DRC of the grade with the kit's extra rules, on a copy of the layout (about two hours on one core), and
+# the kit's density rules on its filled GDS, which the whole run leaves out
+.PHONY: grade-drc-extra grade-density
+
+grade-drc-extra: $(GRADE)/final/lph.gds
+	mkdir -p build/drc_extra_120
+	cp $(GRADE)/final/lph.gds $(GRADE)/final/lph.def build/drc_extra_120/
+	sha256sum build/drc_extra_120/lph.gds
+	signoff run signoff/lph_120_extra_rules.toml --only drc -j 1 --out build/signoff/lph_120.extra_drc
+
+grade-density: $(GRADE)/final/lph.gds
+	signoff run signoff/lph_120_density.toml --only drc -j 4 --out build/signoff/lph_120.density

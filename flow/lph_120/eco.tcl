@@ -57,11 +57,34 @@ set_false_path -setup -to [all_outputs]
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
 unset_path_exceptions -setup -to [all_outputs]
 repair_timing -setup -skip_last_gasp
+# Diodes at the inputs
+# The block's abstract carries no diode for an input unless one happens to sit on the net inside, and
+# the array's long wire to the grade's west chain input then broke the antenna rule at the array (ratio
+# 386 against 200). Each input but the two clocks therefore gets a diode beside its pin.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set core [$block getCoreArea]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" || [$bterm getName] in {clk cfg_clk}} {
+        continue
+    }
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+    set diode [odb::dbInst_create $block $diode_master port_diode[incr diodes]]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$bterm getNet]
+}
+puts "diodes beside $diodes inputs"
+
 # Hold at the array's inputs
 # The array keeps release 1.0's hold cells at its ports, sized for release 1.x's tree. The grade's tree
-# reaches the input registers later at fast, and flat timing of the array found pixel and chain inputs
-# short by up to 0.017 ns, so the hold repair asks more of the clk inputs than the block's own
-# constraints do, and the constraints are then put back.
+# reaches the input registers later at fast, and flat timing of the array found the west chain inputs
+# 0.017 ns short, so the hold repair asks more of the clk inputs than the block's own constraints do,
+# and the constraints are then put back. A delay cell behind each chain input did the same for hold but
+# took the index increment 0.09 ns past its setup budget.
 set array_input_hold 0.15
 set array_inputs [get_ports {pix_valid pix_sol pix_data[*] code_ready chain_w_*}]
 set_input_delay {*}[at_mean_arrival clk] -min -$array_input_hold $array_inputs
@@ -102,22 +125,6 @@ foreach pin $scan_hold_pins {
         -buffer_name scan_hold[incr scan_hold] -net_name scan_hold_net$scan_hold
 }
 puts "delay cells before $scan_hold scan inputs"
-
-# Chain inputs
-# The array keeps release 1.0's hold cells on its west chain ports, which were sized for release 1.x's
-# tree. The grade's tree reaches its chain registers later at fast, and flat timing of the array missed
-# hold there by 0.017 ns, so each chain input gets a delay cell behind its input buffer.
-set chain_hold 0
-foreach port [get_ports chain_w_*] {
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
-            insert_buffer -buffer_cell $scan_hold_cell -net [[[[$iterm getInst] findITerm X] getNet] getName] \
-                -buffer_name chain_hold[incr chain_hold] -net_name chain_hold_net$chain_hold
-        }
-    }
-}
-puts "delay cells behind $chain_hold chain inputs"
 
 detailed_placement
 foreach inst $standing {
