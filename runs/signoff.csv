@@ -15,6 +15,22 @@ lph,setup_slack_ns,0.228294
 lph,synth_cells,80860
 lph,timed_endpoints,39210
 lph,wire_length_um,6.14061e+06
+lph_120,bench_latency_cycles,14
+lph_120,bench_line_cycles,1035
+lph_120,cell_area_um2,1.48315e+06
+lph_120,core_area_um2,4.69506e+06
+lph_120,die_area_um2,4.84461e+06
+lph_120,die_aspect,1.99994
+lph_120,excepted_endpoints,1542
+lph_120,exceptions,16
+lph_120,hold_slack_ns,0.092292
+lph_120,max_delays_ns,98.333
+lph_120,period_ns,8.333
+lph_120,power_mw,212.906
+lph_120,setup_slack_ns,0.071037
+lph_120,synth_cells,82965
+lph_120,timed_endpoints,41422
+lph_120,wire_length_um,6.54018e+06
 lph_array,bench_line_cycles,1035
 lph_array,cell_area_um2,52436.2
 lph_array,core_area_um2,565919

@@ -1,15 +1,15 @@
 include = "signoff/lph_array_120.limits.toml"
 design = "$grade/lph_array.json"
 
+# The specification's limits give the block's plan only. The array holds three blocks and a strip of
+# port buffers, so its plan is three times the block's.
+cells = 630000
+
 # The grade's block and array folders. The run record "Release 1.1 at the grade's period" times the
 # release 1.1 array so (-D grade=build/lph_eco1 -D array=build/lph_array_eco1).
 [vars]
 grade = "build/lph_120"
 array = "build/lph_array_120"
-
-# The specification's limits give the block's plan only. The array holds three blocks and a strip of
-# port buffers, so its plan is three times the block's.
-cells = 630000
 
 # The grade is a drop-in: the array keeps its release netlist and layout, and only the block inside it is
 # the grade's.
