@@ -188,6 +188,7 @@ check:
 	python3 -m docutils --halt=warning doc/integration.rst /dev/null
 	python3 -m docutils --halt=warning doc/release_notes.rst /dev/null
 	python3 -m docutils --halt=warning doc/release_notes_1_1.rst /dev/null
+	python3 -m docutils --halt=warning doc/release_notes_2_0.rst /dev/null
 	signoff run signoff/lph.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/lph.check
 	signoff run signoff/lph_array.toml --only lock,design,bench -j 4 --out build/signoff/lph_array.check
 	$(MAKE) eco-src

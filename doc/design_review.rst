@@ -249,3 +249,160 @@ measured figures in the fix column come from the flow runs named there.
      - Low
      - The specification says that the placer fills that part of the band with the other logic.
      - specification, floorplan section
+
+Review of the 120 MHz grade
+===========================
+
+The 120 MHz grade (release 2.0) changes the timing of the architecture, so its part of the plan was
+reviewed once, from the requirements and the plan alone, for faults against its budgets. Every finding
+was shown with a failing case and led to a change in the specification (section Speed grade: 120 MHz).
+The last column names the check or run that covers each finding. A further case was checked and is
+not a fault, because the reset tests hold each reset for the specification's 320 ns rather than for a
+number of ``clk`` cycles, so the shorter period does not shorten them.
+
+.. list-table:: Findings on the speed grade
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade's floorplan still put the four ``LUM`` SRAMs side by side, 3,137.9 µm of SRAM in a
+       core 3,082.7 µm wide.
+     - Blocking as written
+     - None needed in the layout, because release 1.1 already turns ``LUM3`` into the north-east
+       corner. The grade keeps that arrangement, and the specification says so.
+     - The grade's floorplan check, the sign-off's macro check on ``lph_120``
+   * - G2
+     - Each chain port had 4.72 ns inside the block, but a hop is one copy's output half and the next
+       copy's input half, 9.45 ns against 8.07 ns less about 0.30 ns of insertion derate. Moving the
+       register changes nothing between identical copies.
+     - High
+     - The inside shares of a chain output and a chain input add up to one hop. The block SDC asks
+       1.8 ns on the outputs and 4.0 ns on the inputs, 5.8 ns of the 7.77 ns hop.
+     - Flat timing of ``lph_array_120`` with the chain hops at slow and fast (``make grade-checks``,
+       ``flat_timing``), chain budgets derived in the specification
+   * - G3
+     - A lead of 0.2 to 0.4 ns at every corner cannot be built. It is buffer delay, about half as long
+       at fast, so 0.2 ns at fast needs about 0.4 ns at slow and leaves the registers little of the
+       0.6 ns skew.
+     - Medium
+     - The window of 0.2 to 0.4 ns after derate holds at slow only, as the read needs. At typical and
+       fast the lead stays positive, and the fast hold into the SRAM inputs (up to 0.64 ns) closes
+       with the smaller lead.
+     - Clock tree check at three corners, SRAM read slack at slow and SRAM input hold at fast (whole
+       sign-off of ``lph_120``)
+   * - G4
+     - The fixed core holds 1.281 mm² of cells at 62%. One more lane stage adds about 580 scan flops
+       (0.040 mm²), which gives 63.9% before any upsizing, all of it in the lane band.
+     - Medium
+     - The outline stays, because the grade is a drop-in. Its starting utilization is reported beside
+       release 1.x's 62%, every added cell comes from a timing report, and the lane band's packing is
+       checked.
+     - The grade's floorplan check (utilization and lane-band density)
+   * - G5
+     - At the kit's 91.83 pJ a read and 110.92 pJ a write (typical), the workload's eight reads and
+       two writes a cycle cost over 100 mW a block, while release 1.0's power run gave the SRAMs
+       25.0 mW of 81.47 mW. The power figure and the current behind the IR drop were too low.
+     - Low for IR, high for the power figure
+     - The SRAM accesses in the power run's window are counted and priced at the kit's energy. A
+       shortfall in the run is traced to the lost activity and corrected, or listed as an open item
+       with its cause while the estimate stands in. The static IR drop is computed again with the
+       corrected current.
+     - SRAM and logic power apart on the workload against the access-count estimate, and the IR check
+       with that current, for releases 1.1 and 2.0 (run record "SRAM power")
+
+The grade's changes to the pipeline, the clock plan and the core reset were then reviewed once more, by
+one reviewer, from the requirements and the specification's section Speed grade: 120 MHz alone,
+while the first layouts of the grade were built. Findings V1 to V11 come from that review. Each was
+checked against the grade's constraints and its layout runs, and the fix column says what changed.
+
+.. list-table:: Findings on the grade's changes
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The output budgets took the array's trunk and the block's insertion (2.89 ns) without their 5%
+       late derate, so 0.89 ns rather than 1.03 ns would be left after the register's clock, and the
+       chain outputs 1.69 ns rather than 1.83 ns.
+     - High
+     - Partly taken. The specification now counts both ways (1.09 ns with the measured 0.78 ns trunk,
+       0.89 ns with the full derate on it). The block keeps 1.0 ns and 1.8 ns, because the array top
+       on release 1.1's views met the 3.9 ns at 8.333 ns with 0.22 ns to spare while those outputs took
+       1.03 ns. The array's own runs judge the outputs.
+     - Whole sign-off of ``lph_array_120`` (port budgets), flat timing of the array
+       (``make grade-checks``)
+   * - V2
+     - The tree targets allow 3.0 ns of insertion, which the output budgets, set on 2.05 ns, cannot
+       absorb, and a port register may arrive 0.3 ns after the mean.
+     - High
+     - The block's timing views carry the insertion and each port register's own arrival, so the
+       array's sign-off times every output with them. The clock tree check reports the insertion at
+       every corner.
+     - Whole sign-off of ``lph_array_120``, clock tree check of the grade
+   * - V3
+     - Eight-way splits at every level down to leaves of at most eight pins would give thousands of
+       buffers driving two or three pins each, none of them from a timing report.
+     - Medium
+     - Each split now takes as many groups as the next level needs, so the leaves drive up to eight
+       pins. The core reset reaches 222 pins (the other flops have no asynchronous reset), through
+       33 buffers on three levels.
+     - Placement log of the grade (core reset tree), recovery and removal in the whole sign-off of
+       ``lph_120``
+   * - V4
+     - A buffer at the middle of its group can land on an SRAM, and the legalizer then moves it, so
+       equal depth no longer means equal delay.
+     - Medium
+     - Not changed. Equal depth keeps every pin within one cycle, and the tree is judged by recovery
+       and removal at every corner, not by balance. The upper levels are routed at twice the width and
+       spacing, because their long wires run beside switching nets.
+     - Recovery and removal in the whole sign-off of ``lph_120``
+   * - V5
+     - The fence of lanes 12 and 13 has no density figure, and the grade adds about 6,500 µm² to it.
+     - Medium
+     - The floorplan check measures the lane band's packing on the placed grade. The fence's own
+       density is not measured (open item).
+     - Floorplan check of the grade
+   * - V6
+     - The section drops the 62% target without saying why, and its release 1.x column is release
+       1.0's floorplan.
+     - Low
+     - The section says that the grade's limit is the frozen outline, that 62% sized release 1.x's
+       outline, and that release 1.1 keeps release 1.0's floorplan.
+     - Floorplan check of the grade
+   * - V7
+     - At the array's west and east edges the chain register's place decides whether the output share
+       holds.
+     - Low
+     - Not changed. The chain registers stay where placement puts them, and the chain outputs meet
+       their budget in the block's sign-off.
+     - Whole sign-off of ``lph_120`` (chain outputs), flat timing of the array
+   * - V8
+     - The section gives no slack of the grade at edges 6 and 7.
+     - Low
+     - The section gives the grade's slack at both edges from its sign-off run.
+     - Whole sign-off of ``lph_120``
+   * - V9
+     - The ``ID.VERSION`` sentence could be read as a new version number.
+     - Low
+     - The section says that the grade reads 2, as release 1.1 does.
+     - ``lph_reset_tb`` ``regs`` at the grade's period
+   * - V10
+     - The power section is empty, and the grid's drop-in status is not stated.
+     - Medium
+     - The section gives the grade's power with the SRAMs apart and its static drop, and says that the
+       grid and its TopMetal1 pins are release 1.1's.
+     - Power and IR checks of ``lph_120``, run record "SRAM power of the block"
+   * - V11
+     - The section does not say that the Liberty views are checked again.
+     - Low
+     - The section names the Liberty comparison on ``lph_array_120`` and the frozen pins.
+     - ``make grade-checks`` (Liberty against the routed macro), frozen check of ``lph_120``

@@ -11,7 +11,8 @@ places three instances side by side along the spine.
 
 The core runs at 114 MHz and handles 16 elements a cycle. A line is 1,024 beats, and lines can follow
 each other every 1,030 cycles. The specification's limit is 1,056 cycles, and the engine needs one line
-per 1,100 cycles at top speed.
+per 1,100 cycles at top speed. A 120 MHz grade of the block, release 2.0, is described in
+`Speed grade: 120 MHz`_.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -825,6 +826,332 @@ elaboration.
      - 6
 
 A line is 1,024 beats in both cases, so the line time is the same.
+
+
+Speed grade: 120 MHz
+====================
+
+Release 2.0 is the block at 120 MHz for the engine's faster model. It contains exactly the function
+and the register map of release 1.1, with ``OVERFLOW_LINES``, and ``ID.VERSION`` reads 2 as in release
+1.1, so no register tells the two releases apart. Their views and release notes do. The grade is a drop-in. The chip team
+swaps the macro's views and keeps its array top, so the outline, the pins and the pin order are those
+of release 1.1. Placement, clock tree and routing are new, and the RTL differs in one stage of the lane
+(see `Product stage`_ below).
+
+.. list-table:: Levels of the 120 MHz grade
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Name
+     - Content
+   * - ``lph_120``
+     - The block at 120 MHz, with the outline (3,112.7 × 1,556.4 µm), pins and pin order of release 1.1
+   * - ``lph_array_120``
+     - Three ``lph_120`` abutted, with the cell strip and port names of ``lph_array``
+
+Of the specification's targets only the core clock's period changes. The uncertainty, the derate,
+``cfg_clk``, the ``shift`` mode and every other limit stay as they are at 114 MHz. The LEF of the grade
+has release 1.1's size, pins, obstructions and supply straps, and differs only in the antenna figures of
+its pins. Its Liberty views are written again at the three corners and compared with the routed macro
+on ``lph_array_120``, as for release 1.x.
+
+.. list-table:: Core clock by release
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Release 1.x
+     - 120 MHz grade
+   * - ``clk`` in ``func``
+     - 114 MHz, 8.771 ns
+     - 120 MHz, 8.333 ns
+   * - Setup budget (period less 0.26 ns)
+     - 8.51 ns
+     - 8.07 ns
+   * - Line time at 1,035 cycles
+     - 9.08 µs
+     - 8.63 µs
+
+Latency and line period count in cycles and are those of release 1.1, 14 and 1,035 cycles in the
+sustained workload. The testbench is release 1.1's, run at the grade's period.
+
+Port budgets at 8.333 ns
+------------------------
+
+The outside delays of the spine and chain ports belong to the chip's wiring, which does not get faster
+with the block. They keep their nanoseconds, so the block's share of every spine path shrinks by the
+whole 0.438 ns of the shorter period. The register port runs on ``cfg_clk`` and does not change.
+
+A pixel input has 8.333 − 3.5 − 0.26 − 0.25 = 4.32 ns inside the block (4.76 ns at 114 MHz). The
+0.25 ns is kept for the array's port buffers, as at 114 MHz.
+
+A code output has 8.333 − 3.9 − 0.26 − 0.25 = 3.92 ns. The array top has no registers, so this counts
+from the array's ``clk`` port, and the array's clock trunk (0.78 ns measured on release 1.1's array)
+and the block's insertion delay (2.05 ns at slow in release 1.x) come first. That leaves 1.09 ns from
+the output register's clock to its pin, or 0.89 ns if the trunk and the insertion also take the full 5%
+late derate. The block's SDC asks for 1.0 ns, where release 1.x asked for 1.31 ns at 8.771 ns. Timed
+at 8.333 ns, the array top on release 1.1's views met the 3.9 ns with 0.22 ns to spare while release
+1.1's outputs took 1.03 ns, so the array's own sign-off and the flat timing of the array judge the
+outputs (run record "Release 1.1 at the grade's period"). Note that the figure takes release 1.x's
+insertion delay, so any extra delay in the grade's tree comes straight off the outputs, and the array's
+run sees it, since the block's timing views carry the insertion.
+
+A chain hop runs from the chain register in one copy of the block to the chain register in the next
+copy. The inside share of one copy's chain output and the inside share of the next copy's chain input
+therefore add up to one hop, and the hop has 8.333 − 0.26 = 8.07 ns less about 0.30 ns of derate on
+the two copies' unshared insertion, 7.77 ns. Between identical abutted copies a hop spans one die
+width wherever the register sits, so moving the register does not help. The chain outputs of the last
+copy are the array's, with 3.1 ns outside, and after the trunk and the insertion delay
+8.333 − 3.1 − 0.26 − 0.25 − 0.78 − 2.05 = 1.89 ns remain from the register's clock. The block's SDC
+therefore asks for 1.8 ns on the chain outputs and keeps release 1.x's 4.0 ns on the chain inputs, so
+a hop takes at most 5.8 ns of its 7.77 ns. Giving each side what the array's 3.1 ns leaves it,
+8.333 − 3.1 − 0.26 − 0.25 = 4.723 ns, would let one hop take 9.45 ns, and that cannot fit (design
+review, finding G2).
+
+.. list-table:: Port budgets of the 120 MHz grade in ``func``
+   :header-rows: 1
+   :widths: 26 16 16 24 18
+
+   * - Group
+     - Specification's limit (ns)
+     - Block SDC (ns)
+     - Left inside the block at slow (ns)
+     - At 114 MHz (ns)
+   * - Pixel and code inputs
+     - 3.5
+     - 3.75
+     - 4.32
+     - 4.76
+   * - Pixel, code and scan outputs
+     - 3.9
+     - 7.07
+     - 1.0 from the register's clock
+     - 1.31
+   * - Chain inputs
+     - 3.1
+     - 4.07
+     - 4.0
+     - 4.01
+   * - Chain outputs
+     - 3.1
+     - 6.27
+     - 1.8 from the register's clock
+     - 2.11
+   * - Register port (``cfg_clk``)
+     - 20
+     - 20
+     - 19.74
+     - 19.74
+
+SRAM read
+---------
+
+The SRAM read sets the grade's clock. At slow the clock to ``A_DOUT`` takes 7.81 ns with the derate,
+and the capture flop needs about 0.30 ns of setup, against 8.07 ns. Without a lead the read misses by
+0.04 ns, and the derate on the SRAM's clock branch that its capture registers do not share takes about
+0.05 ns more. Each ``A_CLK`` must therefore lead its capture registers by 0.2 to 0.4 ns at slow, after
+derate, where 0.1 to 0.3 ns was enough at 114 MHz. At 0.2 ns the read keeps about 0.11 ns.
+
+.. list-table:: SRAM read at slow
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Time (ns)
+   * - Clock to ``A_DOUT``, with the 5% derate
+     - 7.81
+   * - Capture flop setup
+     - 0.30
+   * - Setup uncertainty
+     - 0.26
+   * - Derate on the SRAM's unshared clock branch
+     - 0.05
+   * - Total, which the period and the lead must cover
+     - 8.42
+   * - Lead needed at 8.333 ns
+     - 0.09 at least, 0.2 to 0.4 asked
+
+The lead is made of buffer delay, and a buffer is about twice as fast at the fast corner. The table
+gives ``sg13g2_buf_8`` driving 39 fF, read from the kit's Liberty tables (rising output).
+
+.. list-table:: Delay of sg13g2_buf_8 at 39 fF
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Input slew
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - 0.097 ns
+     - 0.151
+     - 0.109
+     - 0.080
+   * - 0.329 ns
+     - 0.237
+     - 0.170
+     - 0.125
+
+A lead of 0.2 ns at fast would thus need about 0.4 ns at slow and leave the registers little of the
+skew. The window of 0.2 to 0.4 ns therefore holds at slow only. At typical and fast the lead follows
+from the same tree and only has to stay positive (design review, finding G3).
+
+The lead costs setup on ``A_ADDR``, ``A_DIN``, ``A_BM`` and the enables. Their setup is at most
+1.0 ns at slow, and their registers sit at the pins, so the cost is small. The lead helps their hold,
+which needs up to 1.05 ns at slow and 0.64 ns at fast, and fast hold closes with the smaller lead that
+the tree gives at fast.
+
+With one read a cycle per SRAM, the period must cover the total above less the largest lead,
+8.42 − 0.40 = 8.02 ns, so this memory allows at most about 124 MHz. A faster grade would need
+two-cycle reads from doubled coefficient SRAMs, which is a different memory plan.
+
+Clock tree of the grade
+-----------------------
+
+The tree keeps the targets of release 1.x except for the SRAM lead.
+
+.. list-table:: Clock tree targets of the 120 MHz grade
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Target
+     - Value
+   * - Insertion delay, registers and SRAM clock pins
+     - At most 3.0 ns at every corner
+   * - Skew, registers and SRAM clock pins
+     - Within 0.6 ns at every corner
+   * - Registers on port paths
+     - Within 0.3 ns of the mean arrival at every corner
+   * - Each ``A_CLK`` against its capture registers
+     - Earlier by 0.2 to 0.4 ns at slow after derate, earlier at typical and fast
+
+Because the SRAM clock pins lead by up to 0.4 ns inside the 0.6 ns of skew, the registers among
+themselves must stay within about 0.2 to 0.4 ns of each other. Release 1.1's tree, with 0.552 ns of
+skew at slow in its clock tree check, would not do.
+
+In the grade's tree the registers of lanes 12 and 13, in the north-east fence far from the clock pin,
+come last, and the SRAM clock pins come first, so the two ends stood 0.60 ns apart at slow. A buffer
+ahead of each SRAM branch, added after the tree is built, moves each SRAM clock pin and its capture
+registers later together. The read lead does not change, and the skew falls to 0.56 ns. The tree
+builder's own skew bound does not help here, because the spread lies between gated and free branches.
+
+Product stage
+-------------
+
+Timed at 8.333 ns, the routed block of release 1.1 missed setup by 0.21 ns in the lane's last
+multiplier, gain × exposed density (16 × 20 bits) at edge 6. Its worst path ended on
+``code_product_6[35]`` of lane 1 at −0.210 ns, in a run of the grade's sign-off configuration on
+that block (slack only, run record "Release 1.1 at the grade's period").
+
+The grade splits that product into two partial products at edge 6, gain × ``exposed[19:10]`` and
+gain × ``exposed[9:0]``, each 26 bits. Edge 7 adds them, the first shifted left by 10 bits, and then
+rounds and saturates as before. The sum is exactly the 36-bit product, so the rounding and every code
+are unchanged and the model needs no change. No stage is added, so the latency (14 cycles) and the
+line period (1,035 cycles) stay. In the grade's whole sign-off run the worst path into edge 6 has
++0.588 ns at slow and the worst into edge 7 +0.520 ns.
+
+As an example, take the gain of the worked example above (41,292) with a density of 201. The exposed
+density is 201 × 1,536 = 308,736 (0x4B600), so ``exposed[19:10]`` is 301 and ``exposed[9:0]`` is 512.
+
+.. list-table:: Split product example
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Term
+     - Value
+     - Shifted
+   * - 41,292 × 301
+     - 12,428,892
+     - 12,727,185,408 (× 1,024)
+   * - 41,292 × 512
+     - 21,141,504
+     - 21,141,504
+   * - Sum, equal to 41,292 × 308,736
+     -
+     - 12,748,326,912
+   * - Code, (sum + 2\ :sup:`25`) >> 26
+     -
+     - 190
+
+The split costs flops. Only bits 35:25 of the whole product reach the code, so synthesis kept 11 of
+its flops a lane in release 1.1. Of the partial products it keeps all 26 bits of the high one and bits
+25:10 of the low one, since bits 9:0 of the low product never reach bit 25 of the sum. That is 42
+flops a lane instead of 11, or 496 more in the block (synthesis register reports of release 1.1 and of
+the grade). Release 1.1's own change had added 48 flops to release 1.0's 8,897.
+
+Floorplan of the grade
+----------------------
+
+The outline does not move, because the grade is a drop-in. The grade keeps release 1.1's SRAM
+arrangement, with ``LUM0`` to ``LUM2`` along the north edge and ``LUM3`` turned into the north-east
+corner, so its macros are legal on the same outline (design review, finding G1). Every cell that the
+grade adds must come from a timing report. The 62% rule sized release 1.x's outline, and for the grade
+the limit is that frozen outline, so its starting utilization is a figure of the grade, reported beside
+release 1.x's 62%, and not a target. Release 1.1 kept release 1.0's floorplan, so the release 1.x column
+below is release 1.0's floorplan stage.
+
+.. list-table:: Starting utilization on the fixed outline
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Release 1.x
+     - 120 MHz grade
+   * - Scan flops at the floorplan
+     - 8,897
+     - 9,441
+   * - Cells after the scan swap
+     - 1,280,865 µm²
+     - 1,337,706 µm²
+   * - Utilization, core as snapped to the site grid (floorplan stage report)
+     - 62.31%
+     - 65.08%
+   * - Utilization, core of 3,082.7 × 1,526.4 µm less the SRAMs (2,065,972 µm²)
+     - 62.00%
+     - 64.75%
+
+The figures of the grade come from the floorplan stage of its build, and those of release 1.x from
+release 1.0's build, whose floorplan release 1.1 keeps. The last row uses the core of the outline
+derivation in `Floorplan`_, by which release 1.x has its 62.00%. The floorplan check measures the
+density of the lane band on the grade's placement.
+
+The floorplan check of the grade measured the lane band, the 452.5 µm of rows between the lowest
+row's halo and the middle row's, on the placed grade: 70,621 cells with 1,057,625 µm² in 1,361,491 µm²
+of rows, a packing of 0.777 against the placement's own density of 0.80. Release 1.x's placement held
+0.749 there, and release 1.1's final layout 0.789. The fence of lanes 12 and 13 has no figure of its own.
+
+Core reset
+----------
+
+The core reset leaves its synchroniser (``u_core_reset_sync``) through the test-mode bypass and
+drives the asynchronous resets of the core's flops. In release 1.x the layout's timing repair strung
+this net through chains of up to 35 buffers, about 7 ns at slow, with recovery slack left only because
+the tree of each sink came late. At 8.333 ns that margin shrinks by the full 0.44 ns, and the chains
+grow again with every new placement.
+
+The grade builds the net as a planned tree instead, like a clock branch. The first buffer
+(``sg13g2_buf_16``) stands at the bypass. Below it the sinks are cut into halves along their longer
+spread into as many groups of near-equal size as the next level needs, at most eight, so that the
+leaves drive up to eight pins each. Every pin therefore sits the same number of buffers below the
+synchroniser, and each buffer stands at the middle of the group it drives (``sg13g2_buf_8`` inside
+the tree, ``sg13g2_buf_4`` at the leaves). The core reset reaches 222 pins, because the other flops
+have no asynchronous reset, so the tree has three levels and 33 buffers, in place of the 114 buffers
+that synthesis and repair had put on the net. The tree is built after placement, the synthesis and repair buffers on
+the net are removed first, and later repair leaves the tree's nets alone. The release reaches every
+flop well within one period, so every flop leaves reset on the same clock edge. The sign-off times
+recovery and removal at every corner, and the testbench's reset and first-access tests run unchanged
+on the grade.
+
+Power of the grade
+------------------
+
+The grade's whole sign-off run (``lph_120``, development build of this release) gives 212.91 mW at
+the typical corner on the sustained workload at 8.333 ns: 115.08 mW in the SRAMs and 97.83 mW in the
+logic, of which 29.78 mW is the clock tree. The SRAM figure holds the same added share for the power
+run's activity model as release 1.1's (integration notes, section Power), 1.05 mW on each SRAM, so that
+it equals the count of the workload's accesses priced at the kit's energy (114.15 mW). At the fast
+corner the same count gives 146.30 mW in the SRAMs; the logic was not run there. The static drop of
+the block is 0.237% (2.85 mV) against its 2%. The grid, its Metal5 straps over the SRAMs and its
+TopMetal1 pins are release 1.1's, so the array's grid joins the grade unchanged.
 
 
 Register map

@@ -316,3 +316,70 @@ blocks timed by their Liberty views. Area is the standard-cell area of the top, 
      - 0
      - 0
      - 52,436
+
+lph_120
+-------
+
+The 120 MHz grade's runs (run records "Release 1.1 at the grade's period" and "The 120 MHz grade, first
+implementation"). Slack in ns at the slow corner at 8.333 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 10 10 10 12 8 16
+
+   * - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (µm²)
+   * - Release 1.1's routed block timed at 8.333 ns
+     - sign-off slack
+     - −0.254
+     - −1.57
+     - +0.084 (fast)
+     -
+     -
+     - 1,424,692
+   * - First placement, release 1.0's settings
+     - global route
+     - −3.828
+     - −99.2
+     - −0.691
+     - 3 edges after repair
+     -
+     -
+   * - Channel under the ``LUM`` row at 30%
+     - global route
+     - −0.737
+     - −4.07
+     -
+     - none
+     -
+     -
+   * - First routed grade
+     - sign-off slack
+     - +0.082 (outputs)
+     - 0
+     - −0.028 (fast, shift)
+     - 0
+     -
+     -
+   * - Scan input delays, detour reroutes, electrical repair on routed wires
+     - sign-off slack
+     - +0.069
+     - 0
+     - +0.084
+     - 0
+     -
+     -
+   * - Whole sign-off, input diodes and array input hold (flow of commit 73b00d5)
+     - sign-off
+     - +0.071
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 1,483,147
