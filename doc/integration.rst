@@ -235,21 +235,60 @@ supply to the macro's pins, may drop at most 1% (12 mV of 1.2 V).
      - Share
      - Worst drop
      - Run
-   * - Macro, from its TopMetal1 pins
+   * - Macro of release 1.1, from its TopMetal1 pins
      - 2%
-     - ``VDD`` 0.131% (1.57 mV), ``VSS`` 0.085% (1.03 mV)
-     - Whole sign-off run of ``lph`` at commit f7247ee
-   * - Array grid, from its TopMetal2 pins to the macro pins
+     - ``VDD`` 0.176% (2.11 mV), ``VSS`` 0.154% (1.85 mV)
+     - Power and IR run of ``lph_eco1`` with the sustained window (run record "SRAM power of the block")
+   * - Macro of release 2.0, from its TopMetal1 pins
+     - 2%
+     - 0.237% (2.85 mV), the worse of ``VDD`` and ``VSS``
+     - Whole sign-off run of ``lph_120``
+   * - Array grid of release 1.1, from its TopMetal2 pins to the macro pins
      - 1%
-     - ``VDD`` 0.092% (1.11 mV), ``VSS`` 0.096% (1.15 mV)
-     - Whole sign-off run of ``lph_array`` at commit f7247ee
+     - at most ``VDD`` 0.223%, ``VSS`` 0.232% (estimate)
+     - Whole sign-off run of ``lph_array_eco1`` scaled by the corrected block power (run record "SRAM
+       power of the block")
+   * - Array grid of release 2.0
+     - 1%
+     - ``VDD`` and ``VSS`` at most 0.097% (1.17 mV), with 212.9 mW in each block
+     - Whole sign-off run of ``lph_array_120``
 
-One instance draws 81.47 mW at the typical corner (1.20 V, 25 °C) on the testbench's sustained
-workload, which is 81.47 / 1.2 = 67.9 mA, or 204 mA for three instances (whole sign-off run of ``lph``
-at commit f7247ee). Of this, 25.0 mW is in the SRAMs. The array draws 247.8 mW, three macros at
-81.47 mW and 3.4 mW in its own cells (whole sign-off run of ``lph_array`` at commit f7247ee). The
-sign-off gives power at the typical corner only, and its activity comes from a simulation without cell
-delays, so glitch power is left out.
+The figures below are at the typical corner (1.20 V, 25 °C) on the testbench's sustained workload,
+counted over the part of the run in which both line-buffer banks are busy, with the SRAMs apart. The
+sign-off's power run weighs each SRAM's read and write states by its enables' duty cycles taken one by
+one, which loses about 9% of the SRAM accesses, so each SRAM carries an added share that makes the
+SRAM figure equal the count of the accesses priced at the kit's energy (91.83 pJ a read and 110.92 pJ a
+write at typical). Release 1.0's 81.47 mW, with 25.0 mW in the SRAMs, counted the whole run, fill and
+set-up included, and the SRAM figure lost the same share; it is too low for the sustained workload.
+
+.. list-table:: Power of one instance
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Release, corner
+     - SRAMs (mW)
+     - Logic (mW)
+     - Total (mW)
+     - Current at 1.20 V (mA)
+   * - 1.1, typical, 8.771 ns
+     - 109.35
+     - 88.39
+     - 197.74
+     - 164.8
+   * - 2.0, typical, 8.333 ns
+     - 115.08
+     - 97.83
+     - 212.91
+     - 177.4
+   * - 2.0, fast, 8.333 ns (SRAMs by the access count at the fast Liberty's energy)
+     - 146.30
+     - not run
+     -
+     -
+
+The array's own cells draw 3.4 mW (whole sign-off run of ``lph_array`` at commit f7247ee). The sign-off
+gives power at the typical corner only, and its activity comes from a simulation without cell delays,
+so glitch power is left out.
 
 
 Clock

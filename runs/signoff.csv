@@ -45,6 +45,20 @@ lph_array,setup_slack_ns,0.664549
 lph_array,synth_cells,0
 lph_array,timed_endpoints,2284
 lph_array,wire_length_um,162360
+lph_array_120,bench_line_cycles,1035
+lph_array_120,cell_area_um2,52436.2
+lph_array_120,core_area_um2,565919
+lph_array_120,die_area_um2,1.51386e+07
+lph_array_120,excepted_endpoints,96
+lph_array_120,exceptions,14
+lph_array_120,hold_slack_ns,0.055813
+lph_array_120,max_delays_ns,98.333
+lph_array_120,period_ns,8.333
+lph_array_120,power_mw,642.233
+lph_array_120,setup_slack_ns,0.064114
+lph_array_120,synth_cells,0
+lph_array_120,timed_endpoints,2284
+lph_array_120,wire_length_um,162360
 lph_array_eco1,bench_line_cycles,1035
 lph_array_eco1,cell_area_um2,52436.2
 lph_array_eco1,core_area_um2,565919
