@@ -4,7 +4,8 @@ Skagit-LPH is the LED print-bar uniformity and emission-time driver of a 2,400 d
 The hard macro `lph` corrects 16,384 elements a line for luminous efficiency and ageing, turns each
 density into an 8-bit on-time code and sends the codes out grouped into strobe slots under a
 programmable peak-current limit. It runs at 114 MHz on IHP SG13G2 with 16 lanes and ten 1024x64 SRAMs,
-and the chip places it three times, abutted, on the head-interface spine (`lph_array`).
+and the chip places it three times, abutted, on the head-interface spine (`lph_array`). Release 2.0 is
+a 120 MHz grade of the same macro, a drop-in on release 1.1's outline and pins (`lph_120`).
 
 ![lph after routing](runs/lph.png)
 
@@ -31,8 +32,22 @@ to the array top's supply grid. It stands in `signoff/pending`.
 The ECO's cells sit beside the register side and the core's count sender, in the gap between the
 lowest row's middle and east SRAMs and the band above it.
 
+**Release 2.0 is a 120 MHz grade of release 1.1** (run records "Release 1.1 at the grade's period" and
+"The 120 MHz grade, first implementation"): the same function and register map at 8.333 ns, a drop-in
+on release 1.1's outline, pins and pin order, with a new placement, clock tree and routing. Its RTL
+differs from release 1.1's by one patch, which splits the lane's last multiplier into two partial
+products that the next stage adds, and the core reset is spread by a planned buffer tree. On the
+development build of commit 65cb441 the whole runs gave SIGNOFF PASS (30 checks) for `lph_120` and
+SIGNOFF PASS (31 checks) for `lph_array_120`, and every own check of the grade passed (`make
+grade-checks`). **Release 2.0 is not signed off yet:** its release build from
+a clean checkout (`make signoff SIGNOFF_FLAGS=--release`, which rebuilds all three releases) and its
+`--release` runs have not been made, and its open items are listed below. The release notes are in
+`doc/release_notes_2_0.rst`.
+
+![lph_120, the 120 MHz grade, after routing](runs/lph_120.png)
+
 The chip team's reference is in `doc/integration.rst`, and the releases in `doc/release_notes.rst`
-(1.0) and `doc/release_notes_1_1.rst` (1.1).
+(1.0), `doc/release_notes_1_1.rst` (1.1) and `doc/release_notes_2_0.rst` (2.0).
 
 ## RTL freeze
 
@@ -43,59 +58,77 @@ limits now hold as the outline goal. The first two arrangements of the SRAMs on 
 global routing, and the third, chosen from a track budget, routed (run record "Outline at 62% starting
 utilization"). From here on an RTL change needs a reason from a report, a review or a failing test.
 Release 1.1 leaves `rtl/` as it is: its change stands as patches in `eco/`, which make applies to a
-copy of the sources.
+copy of the sources. Release 2.0 adds one patch in `grade/` on top of release 1.1's copy, made for a
+timing report (run record "Release 1.1 at the grade's period"). `rtl/`, `eco/` and release 1.x's flow
+scripts and constraints are untouched, so the 1.0 and 1.1 builds do not change; the release build that
+compares their checksums with the release notes is still to be made.
 
 ## Targets and results
 
-The release 1.1 figures come from the release build of commit e3a57e1: its whole sign-off runs of
-`lph_eco1` and `lph_array_eco1` with `--release` and the project's own checks on it (`make
-eco-checks`), which gave the same figures as the runs on the development build of the same files. The
-release 1.0 figures, given where they differ, come from the layout of commit f7247ee, the whole runs
-of `lph` and `lph_array` on it and the own checks on that build, which the release 1.0 build of commit
-150e95d reproduced.
+The release 2.0 figures come from the development build of commit 65cb441 (the layout flow of commit 73b00d5): the whole sign-off runs of
+`lph_120` and `lph_array_120` and the project's own checks on that build (`make grade-checks`). The
+release 1.1 figures, given where they differ, come from the release build of commit e3a57e1 (run record
+"Release 1.1, a functional ECO"), but for power and IR drop, which come from the sustained-window power
+run of run record "SRAM power of the block". Release 1.0's figures are in its release notes and run
+records.
 
-| Target | Specification | Release 1.1 | Release 1.0, where different | Run |
+| Target | Specification | Release 2.0, 120 MHz grade | Release 1.1, where different | Run |
 |---|---|---|---|---|
-| Sign-off of the block | SIGNOFF PASS | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` | `lph`: SIGNOFF PASS, 29 checks | whole `signoff run` |
-| Sign-off of the array | SIGNOFF PASS | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array`: SIGNOFF PASS, 30 checks | whole `signoff run` |
-| ECO size | | 375 cells added, 106 removed, 0 moved, 0 resized, 1,143 nets rerouted | | signoff frozen |
-| Setup at slow, 1.08 V, 125 C | 8.771 ns (114 MHz), 0.26 ns uncertainty, 5% OCV | +0.184 ns | +0.228 ns | signoff slack, extracted |
-| Hold at slow, typical and fast | 0.05 ns uncertainty | +0.061 ns (fast, shift mode), +0.084 ns (fast, func) | +0.059 ns (fast, shift mode) | signoff slack |
-| Shift mode, 20 MHz on both clocks | met | met | | signoff slack, mode `shift` |
-| Setup and hold of the array | as for the block | +0.658 ns slow, +0.096 ns fast, both modes | +0.665 ns slow, +0.102 ns fast | signoff slack, whole run |
-| Line period | 1,056 cycles at most | 1,035 cycles | | `lph_tb +test=workload` |
+| Sign-off of the block | SIGNOFF PASS | `lph_120`: SIGNOFF PASS, 30 checks (development build, not yet `--release`) | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` | whole `signoff run` |
+| Sign-off of the array | SIGNOFF PASS | `lph_array_120`: SIGNOFF PASS, 31 checks (development build, not yet `--release`) | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` | whole `signoff run` |
+| Core clock | 8.333 ns for the grade, 8.771 ns for release 1.x | 8.333 ns (120 MHz) | 8.771 ns (114 MHz) | SDC, limits |
+| Setup at slow, 1.08 V, 125 C | 0.26 ns uncertainty, 5% OCV | +0.071 ns (chain outputs; register paths +0.297 ns, the SRAM reads) | +0.184 ns | signoff slack, extracted |
+| Hold at slow, typical and fast | 0.05 ns uncertainty | +0.092 ns (fast, both modes) | +0.061 ns (fast, shift mode) | signoff slack |
+| Setup and hold of the array | as for the block | +0.064 ns slow, +0.056 ns fast | +0.658 ns slow, +0.096 ns fast | signoff slack, whole run |
+| Flat timing of the array | met | setup +0.175 ns, hold +0.071 ns | setup +0.342 ns, hold +0.101 ns | `make grade-checks` (flat timing) |
+| Chain hops between the copies | met at slow and fast | worst setup +2.393 ns at slow (array west into `u_lph0`), worst hold +0.247 ns at fast; the array's east chain outputs +0.175 ns | | `make grade-checks` (flat timing) |
+| Line period | 1,056 cycles at most | 1,035 cycles (8.63 µs) | 1,035 cycles (9.08 µs) | `lph_tb +test=workload` at the grade's period |
 | Last pixel to first code | 16 cycles at most | 14 cycles | | `lph_tb +test=workload` |
-| `LINE_COUNT`, `OVERFLOW_LINES` and `STATUS` behind the core | 16 `cfg_clk` cycles | at most 10.6 cycles, measured from the earliest port event | not measured | `lph_reset_tb +test=bounds` |
-| Wrap of `OVERFLOW_LINES` | at 2<sup>16</sup> | wrapped after 65,536 overflowing lines, 68.6 million cycles | | `make eco-wrap` |
-| Clock insertion delay | 3.0 ns at most | 2.17 ns slow, 1.41 ns typical, 0.97 ns fast | 2.16, 1.40 and 0.96 ns | `make check_clock`, `make eco-checks` |
-| Clock skew | 0.6 ns | 0.552 ns slow, 0.335 ns typical, 0.210 ns fast | 0.554, 0.336 and 0.211 ns | `make check_clock`, `make eco-checks` |
-| SRAM clock lead over its capture registers | 0.1 to 0.3 ns | 0.243 to 0.296 ns slow | | `make check_clock`, `make eco-checks` |
-| Port registers from the mean arrival | 0.3 ns | -0.135 to +0.060 ns slow | -0.136 to +0.061 ns | `make check_clock`, `make eco-checks` |
-| Die | 4.845 mm², twice as wide as tall | 3,112.7 × 1,556.4 µm, 4.8446 mm², aspect 1.9999 | | signoff goals |
-| Starting utilization | 62% | 62.00% (the outline and placement of release 1.0 are kept) | | `make check_floorplan` |
-| Size | about 105,000 placed cells, 1.9 mm² of cells | 81,029 cells after synthesis, 95,325 placed, 1.425 mm² | 80,860, 95,056 and 1.419 mm² | signoff size and placement |
-| Static IR drop in the block | 2% | 0.131% | | signoff ir |
-| Static IR drop at the array top | 1% | 0.096%, with 81.78 mW in each block | 0.096% | signoff ir, whole run of the array |
-| DRC, LVS, antennas, router checks of the block | none | none | | signoff drc, lvs, antenna, routing |
-| DRC with the kit's extra rules | none | 0 errors (on the filled GDS `c1d4a6c7...`, 7,529 s on one core) | 0 errors | `make eco-drc-extra`, `make drc-extra` |
-| Density of the block after fill | the kit's rules | every rule but TM2.c passes: Activ 36.50%, Metal1 to Metal5 40.57, 36.07, 39.26, 44.10 and 52.46%, TopMetal1 36.08%; TopMetal2 0% (open items) | not checked, no fill | `make eco-density` |
-| Power | | 81.78 mW on the workload at typical (20.0 mW of it in the clock tree) | 81.47 mW | signoff power |
-| Liberty against the routed macro in the array | 50 ps | 33.3 ps | | `make check_liberty`, `make eco-checks` |
-| Flat timing of the array | met | setup +0.342 ns, hold +0.101 ns | setup +0.375 ns | `make flat_timing`, `make eco-checks` |
-| TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make check_tm2`, `make eco-checks` |
-| Testbench coverage | 90% of lines and branches | `lph_eco1` 99.7% and 98.9% (98.6% and 98.2% by its own bench), `lph_array_eco1` 98.6% and 97.9% | | signoff coverage |
-| Mutants caught | 85% overall, 70% in control | `lph_eco1` 27 of 30 and 19 of 20, `lph_array_eco1` 27 of 30 and 19 of 20 | `lph_array` 27 of 30 | signoff mutants |
-| Equivalence with the RTL | proved | synthesized and routed netlists of the ECO proved against the patched RTL | | signoff equiv, `make eco-checks` |
-| Scan | nine chains | 8 on `clk` (1,074 to 1,108 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the array's pins | 1,074 to 1,077 and 290 | `make scan-flush`, `make scan-flush-array`, `make eco-checks` |
-| Four-state reset | no control output unknown after reset | 461 checks passed at each level | | `make xprop`, `make eco-checks` |
+| Clock insertion delay | 3.0 ns at most | 2.20 ns slow, 1.47 ns typical, 1.06 ns fast | 2.17, 1.41 and 0.97 ns | `make grade-checks` (clock tree) |
+| Clock skew | 0.6 ns | 0.565 ns slow, 0.377 ns typical, 0.287 ns fast; registers alone 0.53 ns at slow (open items) | 0.552, 0.335 and 0.210 ns | `make grade-checks` (clock tree) |
+| SRAM clock lead over its capture registers | 0.2 to 0.4 ns at slow after derate, positive at typical and fast (0.1 to 0.3 ns for release 1.x) | 0.230 to 0.316 ns slow, 0.145 to 0.203 ns typical, 0.099 to 0.140 ns fast | 0.243 to 0.296 ns slow | `make grade-checks` (clock tree) |
+| Port registers from the mean arrival | 0.3 ns | -0.163 to +0.192 ns slow | -0.135 to +0.060 ns slow | `make grade-checks` (clock tree) |
+| Die | 4.845 mm², twice as wide as tall | 3,112.7 × 1,556.4 µm, release 1.1's outline, pins and pin order | | signoff goals and frozen |
+| Starting utilization | 62% for release 1.x; the grade keeps the outline | 64.75% (0.777 lane-band packing at placement, at most 0.80) | 62.00% | `make grade-checks` (floorplan) |
+| Size | about 105,000 placed cells, 1.9 mm² of cells | 82,965 cells after synthesis, 97,827 placed, 1.483 mm² | 81,029 cells after synthesis, 95,325 placed, 1.425 mm² | signoff size and placement |
+| Power at typical, sustained workload | | 212.91 mW (115.08 mW in the SRAMs, 97.83 mW logic, 29.78 mW of it in the clock tree) | 197.74 mW (109.35 mW in the SRAMs, 88.39 mW logic) | signoff power |
+| Static IR drop in the block | 2% | 0.237% | 0.176% | signoff ir |
+| Static IR drop at the array top | 1% | 0.097% (1.17 mV), with 212.9 mW in each block | at most 0.232% (estimate) | signoff ir, whole run of the array |
+| DRC, LVS, antennas, router checks of the block | none | none | none | signoff drc, lvs, antenna, routing |
+| DRC with the kit's extra rules | none | running at landing, on the layout before the input diodes (open items) | 0 errors | `make grade-drc-extra`, `make eco-drc-extra` |
+| Density of the block after fill | the kit's rules | not run on the grade (open items) | every rule but TM2.c | `make grade-density`, `make eco-density` |
+| Liberty against the routed macro in the array | 50 ps | 34.9 ps | 33.3 ps | `make grade-checks` (Liberty) |
+| TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make grade-checks` (TopMetal2) |
+| Testbench coverage | 90% of lines and branches | `lph_120` 99.7% and 98.9% (98.6% and 98.2% by its own bench) | | signoff coverage |
+| Mutants caught | 85% overall, 70% in control | `lph_120` 27 of 30 and 19 of 20 | | signoff mutants |
+| Equivalence with the RTL | proved | synthesized and routed netlists proved against the grade's RTL | | signoff equiv, `make grade-checks` |
+| Scan | nine chains | 8 on `clk` (1,141 to 1,142 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the array's pins | 1,074 to 1,108 and 306 | `make grade-checks` (scan flush) |
+| Four-state reset | no control output unknown after reset | 461 checks passed at each level | | `make grade-checks` (four-state) |
 
-The cell count is well below the plan's estimate of about 105,000 placed cells and 1.9 mm² of
-cells, and the design was neither padded nor cut to reach it. The SRAMs fill 56% of the 62% core, so
-the floorplan keeps every bus out of the gaps between SRAMs that it can (see the specification,
-section Floorplan).
+Release 1.1's other figures (ECO size, `OVERFLOW_LINES` bounds and wrap) are in its release notes and
+run record; the grade keeps its function, so its bench runs release 1.1's tests at 8.333 ns.
 
 ## Open items and known weaknesses
 
+- Release 2.0 has no release build yet: `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+  a release commit, the `--release` runs of `lph_120` and `lph_array_120`, and the comparison of their
+  figures with this table are still to be made.
+- The grade's registers among themselves spread 0.53 ns at slow, more than the 0.2 to 0.4 ns that the
+  specification asks of them; the whole tree, SRAM clock pins included, keeps within 0.6 ns (0.557 ns)
+  only because a delay buffer ahead of each SRAM branch moves the SRAM pins later. The latest
+  registers are those of lanes 12 and 13 in the north-east fence. The sign-off reports 0.603 ns by its
+  own measure, which is not a limit.
+- The router warns that switching neighbours could move the grade's reset-tree nets by up to 0.8 of the
+  supply (RSZ-9971); no check judges crosstalk, and routing those nets at double width and spacing made
+  other nets detour, so it was dropped.
+- The grade's fence of lanes 12 and 13 has no density figure of its own; the lane band's is measured.
+- DRC with the kit's extra rules on the grade ran on the layout before the input diodes were added
+  (EXTRA-DRC-NOTE), and the grade's density run (`make grade-density`) was not made.
+- Power at the fast corner: only the grade's SRAM share is estimated (146.30 mW by the access count);
+  the logic was not run there.
+- Release 1.1's power and IR figures now come from the sustained window (run record "SRAM power of the
+  block"), from a power and IR run of `lph_eco1`; its whole run with that setting, and the array's IR
+  drop with the corrected current, were not run again (the array's figure is a bound).
 - Density of release 1.1: TM2.c fails on the block (`signoff/pending`). TopMetal2 (0% against 25%)
   belongs to the array top's supply grid over the blocks, so the fill step draws none and only the
   chip's fill can meet that rule. Every other density rule passes on the filled GDS. The kit's own fill
@@ -127,6 +160,7 @@ section Floorplan).
 | `model/` | the bit-exact reference model and the vector generator |
 | `tb/`, `tests/` | testbenches, vectors (`tests/cases/`), four-state, scan and lane-count checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `grade/` | the patch that makes release 2.0's RTL from release 1.1's |
 | `flow/` | floorplan, power grid, placement, clock tree, routing, ECO, GDS and view scripts by level |
 | `mk/` | make includes for the array, equivalence, the timing checks and the hand-off package |
 | `scripts/` | the project's own checks of floorplan, clock tree, flat timing, Liberty and TopMetal2 spacing, the track budget and the hand-off package |
@@ -171,13 +205,34 @@ signoff` include `make eco-wrap`, the wrap of `OVERFLOW_LINES` (32 minutes on on
 outside `make signoff` for their length or their open items: `make eco-density` (the density rules,
 open) and `make eco-drc-extra` (the kit's extra rules, about 100 minutes).
 
-CI (`.ci/run`) runs `make check`, the release 1.0 flow with its layout groups and own checks, the ECO
-flow, the ECO block's gate-level, layout, timing, equivalence and frozen groups, and its floorplan,
-clock, scan, equivalence and four-state checks and the identity of the array's DEF. It leaves to
-`make signoff` the whole runs, DRC, LVS, IR drop and power, the array's runs on the ECO block (flat
-timing, Liberty, TopMetal2 spacing, scan flush of the array, four-state check of the array), the wrap
-run and the two runs above. From a fresh clone with an empty home folder, `.ci/run` passed its 20 steps in
-3,981 s on commit e3a57e1.
+Release 2.0, the 120 MHz grade, is built from the same files too: `make grade-src` applies the patches
+in `grade/` to a copy of release 1.1's patched RTL under `build/lph_120/src`, and `grade-layout` runs
+the release's stage rules on `build/lph_120` with the grade's stage scripts (`flow/lph_120`) and
+constraints (`constraints/lph_120_func.sdc`), from synthesis to the final database. `grade-views`,
+`grade-gds` (with release 1.1's fill step) and `grade-array-gds` follow, `make grade-checks` runs the
+own checks on the grade, `make grade-check` and `make grade-early` its function groups and early
+checks, and `make handoff-120 handoff-120-check` packages it in `build/handoff/lph_120/`. `make
+signoff` builds and signs off all three releases. `make grade-density` and `make grade-drc-extra` stand
+outside it, as for release 1.1.
+
+CI (`.ci/run`) runs four lanes side by side, each pinned to its own share of the cores, with a log for
+each lane in `build/ci/`. A first step checks the generated register files and makes the patched source
+copies of releases 1.1 and 2.0, which the lanes then share. The first lane runs `make check` and the
+grade's function groups (`make grade-check`). The second runs the release 1.0 flow with its layout
+groups and own checks, the array with its layout groups and checks, the early checks of both levels and
+the four-state check, and then release 1.1's gate-level group and its floorplan, clock, scan,
+equivalence and four-state checks. The third runs the ECO flow through its views and scan chains, the
+ECO block's layout, timing, equivalence, frozen and crossing groups, the identity of the array's DEF
+and the early check of the grade's array. The fourth runs the 120 MHz grade through detailed routing and
+its views, its early check, its floorplan and equivalence checks and its layout groups. CI leaves to
+`make signoff` the whole runs, DRC, LVS, IR drop and power, the filled GDS of the ECO block and of the
+grade and the array GDS on each, the array's runs on the ECO block and on the grade (flat timing,
+Liberty, TopMetal2 spacing, scan flush of the array, four-state check of the array), the grade's clock
+tree, scan flush and four-state checks, the wrap run and the runs above that stand outside it.
+
+From a fresh clone of commit 65cb441 with an empty home folder, `.ci/run` passed its 27 steps in 1,666 s
+(lanes of 1,422 to 1,660 s), while a whole sign-off run of the grade's array and its hand-off check ran
+on the same machine; against 3,981 s for the 20 steps run in series on commit e3a57e1.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
