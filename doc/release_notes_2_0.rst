@@ -92,6 +92,7 @@ Open items
   0.2 to 0.4 ns; the whole tree keeps within 0.6 ns.
 - The router's crosstalk warning on the reset tree's nets (up to 0.8 of the supply), which no check
   judges.
-- DRC with the kit's extra rules and the density rules on the grade's final GDS (``make
-  grade-drc-extra``, ``make grade-density``). TopMetal2 density (TM2.c) belongs to the chip's fill, as
+- DRC with the kit's extra rules on the grade's final GDS (``make grade-drc-extra``); it gave 0 errors
+  on the layout before the input diodes were added. The density rules on the grade (``make
+  grade-density``) were not run. TopMetal2 density (TM2.c) belongs to the chip's fill, as
   for release 1.1.
