@@ -93,6 +93,6 @@ Open items
 - The router's crosstalk warning on the reset tree's nets (up to 0.8 of the supply), which no check
   judges.
 - DRC with the kit's extra rules on the grade's final GDS (``make grade-drc-extra``); it gave 0 errors
-  on the layout before the input diodes were added. The density rules on the grade (``make
-  grade-density``) were not run. TopMetal2 density (TM2.c) belongs to the chip's fill, as
+  on the layout before the input diodes were added. The density rules on the grade's filled GDS pass but
+  TM2.c (``make grade-density``), which the chip's fill must meet as for release 1.1. TopMetal2 density (TM2.c) belongs to the chip's fill, as
   for release 1.1.

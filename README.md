@@ -96,7 +96,7 @@ records.
 | Static IR drop at the array top | 1% | 0.097% (1.17 mV), with 212.9 mW in each block | at most 0.232% (estimate) | signoff ir, whole run of the array |
 | DRC, LVS, antennas, router checks of the block | none | none | none | signoff drc, lvs, antenna, routing |
 | DRC with the kit's extra rules | none | 0 errors on the grade's layout before the input diodes were added (GDS `f6020c6e...`, 6,549 s on one core); not run on the final GDS | 0 errors | `make grade-drc-extra`, `make eco-drc-extra` |
-| Density of the block after fill | the kit's rules | not run on the grade (open items) | every rule but TM2.c | `make grade-density`, `make eco-density` |
+| Density of the block after fill | the kit's rules | every rule but TM2.c passes (TopMetal2 0%, pending as for release 1.1) | every rule but TM2.c | `make grade-density`, `make eco-density` |
 | Liberty against the routed macro in the array | 50 ps | 34.9 ps | 33.3 ps | `make grade-checks` (Liberty) |
 | TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make grade-checks` (TopMetal2) |
 | Testbench coverage | 90% of lines and branches | `lph_120` 99.7% and 98.9% (98.6% and 98.2% by its own bench) | | signoff coverage |
@@ -123,8 +123,8 @@ run record; the grade keeps its function, so its bench runs release 1.1's tests 
   other nets detour, so it was dropped.
 - The grade's fence of lanes 12 and 13 has no density figure of its own; the lane band's is measured.
 - DRC with the kit's extra rules on the grade ran on its layout before the 202 input diodes were added
-  (0 errors on GDS `f6020c6e...`), not on the final GDS, and the grade's density run (`make
-  grade-density`) was not made.
+  (0 errors on GDS `f6020c6e...`), not on the final GDS. On the final GDS the density rules pass but
+  TM2.c, which stands in `signoff/pending` for the grade as for release 1.1 (`make grade-density`).
 - Power at the fast corner: only the grade's SRAM share is estimated (146.30 mW by the access count);
   the logic was not run there.
 - Release 1.1's power and IR figures now come from the sustained window (run record "SRAM power of the
