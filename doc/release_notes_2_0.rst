@@ -94,5 +94,4 @@ Open items
   judges.
 - DRC with the kit's extra rules on the grade's final GDS (``make grade-drc-extra``); it gave 0 errors
   on the layout before the input diodes were added. The density rules on the grade's filled GDS pass but
-  TM2.c (``make grade-density``), which the chip's fill must meet as for release 1.1. TopMetal2 density (TM2.c) belongs to the chip's fill, as
-  for release 1.1.
+  TM2.c (``make grade-density``), which the chip's fill must meet, as for release 1.1.
