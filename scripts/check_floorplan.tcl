@@ -316,6 +316,40 @@ foreach inst [$block getInsts] {
 }
 check [expr {$pocket_cells > 0 && $pocket_outside == 0}] "lanes $pocket_lanes inside the pocket fence ($pocket_cells cells, $pocket_outside outside)"
 
+# The fence's packing is reported box by box as a figure beside the lane band's, since the fence is sized
+# by the pocket between the SRAMs and not by a density target.
+foreach fence $fence_boxes {
+    lassign $fence x0 y0 x1 y1
+    set fence_row_area 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set dx [expr {min($x1, [$row_box xMax]) - max($x0, [$row_box xMin])}]
+        set dy [expr {min($y1, [$row_box yMax]) - max($y0, [$row_box yMin])}]
+        if {$dx > 0 && $dy > 0} {
+            set fence_row_area [expr {$fence_row_area + $dx * double($dy) / $dbu / $dbu}]
+        }
+    }
+    set fence_cell_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_decap_* [$master getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box yMin] >= $y0 && [$box xMax] <= $x1 && [$box yMax] <= $y1} {
+            set fence_cell_area [expr {$fence_cell_area + [dict get $area_of [$master getName]]}]
+        }
+    }
+    set corners [format "(%.1f, %.1f) to (%.1f, %.1f) um" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
+        [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    if {$fence_row_area > 0.0} {
+        puts [format "FIGURE pocket fence %s packed %.3f, %.0f um2 of cells in %.0f um2 of rows" \
+            $corners [expr {$fence_cell_area / $fence_row_area}] $fence_cell_area $fence_row_area]
+    } else {
+        check 0 "pocket fence $corners holds no rows"
+    }
+}
+
 # Halos
 set halos {}
 foreach inst $srams {
