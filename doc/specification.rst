@@ -1024,15 +1024,21 @@ The tree keeps the targets of release 1.x except for the SRAM lead.
    * - Each ``A_CLK`` against its capture registers
      - Earlier by 0.2 to 0.4 ns at slow after derate, earlier at typical and fast
 
-Because the SRAM clock pins lead by up to 0.4 ns inside the 0.6 ns of skew, the registers among
-themselves must stay within about 0.2 to 0.4 ns of each other. Release 1.1's tree, with 0.552 ns of
-skew at slow in its clock tree check, would not do.
+The SRAM clock pins lead their capture registers by up to 0.4 ns inside the 0.6 ns of skew. Were the
+SRAM pins the earliest sinks with their capture registers among the earliest registers, the registers
+among themselves would have to stay within about 0.2 to 0.4 ns of each other, and release 1.1's tree,
+with 0.552 ns of skew at slow in its clock tree check, would not do. The target is the spread over both
+kinds of sink, however, and it depends on where the SRAM branches sit in the tree.
 
 In the grade's tree the registers of lanes 12 and 13, in the north-east fence far from the clock pin,
 come last, and the SRAM clock pins come first, so the two ends stood 0.60 ns apart at slow. A buffer
 ahead of each SRAM branch, added after the tree is built, moves each SRAM clock pin and its capture
 registers later together. The read lead does not change, and the skew falls to 0.56 ns. The tree
 builder's own skew bound does not help here, because the spread lies between gated and free branches.
+The registers among themselves then spread by 0.53 ns at slow (1.67 to 2.20 ns), because the capture
+registers, now the latest, move with their SRAM pins. The earliest SRAM pin stands only 0.03 ns ahead of
+the earliest register, so the 0.6 ns over both kinds of sink holds (clock tree check of the grade,
+development build of commit 65cb441).
 
 Product stage
 -------------
@@ -1132,14 +1138,18 @@ The grade builds the net as a planned tree instead, like a clock branch. The fir
 (``sg13g2_buf_16``) stands at the bypass. Below it the sinks are cut into halves along their longer
 spread into as many groups of near-equal size as the next level needs, at most eight, so that the
 leaves drive up to eight pins each. Every pin therefore sits the same number of buffers below the
-synchroniser, and each buffer stands at the middle of the group it drives (``sg13g2_buf_8`` inside
-the tree, ``sg13g2_buf_4`` at the leaves). The core reset reaches 222 pins, because the other flops
-have no asynchronous reset, so the tree has three levels and 33 buffers, in place of the 114 buffers
-that synthesis and repair had put on the net. The tree is built after placement, the synthesis and repair buffers on
-the net are removed first, and later repair leaves the tree's nets alone. The release reaches every
-flop well within one period, so every flop leaves reset on the same clock edge. The sign-off times
-recovery and removal at every corner, and the testbench's reset and first-access tests run unchanged
-on the grade.
+synchroniser, and each buffer stands at the middle of the group it drives (``sg13g2_buf_8`` inside the
+tree, ``sg13g2_buf_4`` at the leaves). The core reset reaches 222 pins, because the other flops have no
+asynchronous reset, so the tree has three levels and 33 buffers, in place of the 114 buffers that
+synthesis and repair had put on the net. The tree is built after placement, the synthesis and repair
+buffers on the net are removed first, and later repair leaves the tree's nets alone. Repair still
+resizes the tree's cells, so that in the released layout the first buffer is ``sg13g2_buf_4``, two of
+the four branch buffers and 23 of the 28 leaves are ``sg13g2_buf_1``, and the tree keeps its 33 buffers
+on three levels. The release reaches every flop well within one period, so every flop leaves reset on
+the same clock edge. The sign-off times recovery and removal at every corner, and the testbench's reset
+and first-access tests run unchanged on the grade. The router warns that switching neighbours could
+move the tree's upper nets by up to 0.8 of the supply, which no check judges (run record "Crosstalk on
+the grade's core reset tree").
 
 Power of the grade
 ------------------

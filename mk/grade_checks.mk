@@ -53,3 +53,9 @@ GRADE_CHECK_SETTINGS = BUILD=$(GRADE_CHECK_BUILD) RTL="$(GRADE_CHECK_RTL)" EQUIV
 grade-checks:
 	@mkdir -p $(GRADE_CHECKS)
 	$(MAKE) -k $(addprefix -o ,$(GRADE_CHECKED_FILES)) $(GRADE_CHECK_SETTINGS) $(GRADE_CHECK_TARGETS)
+
+# Power at the fast corner, from the routed grade and the whole run's workload window
+.PHONY: grade-power-fast
+
+grade-power-fast: $(GRADE)/final/lph.def $(GRADE)/final/lph.gds
+	signoff run signoff/lph_120_power_fast.toml -D grade=$(GRADE) --only power -j 4 --out build/signoff/lph_120.power_fast

@@ -197,9 +197,13 @@ TopMetal2 spacing, flat timing of the array (setup +0.175 ns, hold +0.071 ns), t
 The LEF of the grade differs from release 1.1's only in the pins' antenna figures: with every
 ``ANTENNA`` line taken out, ``diff`` of the two files prints nothing.
 
-Left open: the registers among themselves spread 0.53 ns at slow (1.67 to 2.20 ns), more than the
-0.2 to 0.4 ns that the specification asks of them, although the whole tree keeps within 0.6 ns; the
-sign-off's own skew figure, over registers with derates, is 0.603 ns and is not a limit. The router
-warns that switching neighbours could move the reset tree's upper nets by up to 0.8 of the supply
-(RSZ-9971), which no check judges; routing them at double width and spacing made other nets detour and
-was dropped. The fence of lanes 12 and 13 has no density figure of its own.
+The registers among themselves spread 0.53 ns at slow (1.67 to 2.20 ns). That is more than the 0.2 to
+0.4 ns that the specification first derived for them, on the assumption that the SRAM pins lead the
+whole register population, but the SRAM pins and their capture registers move later together behind the
+branch delay, and the tree over both kinds of sink keeps within 0.6 ns (specification, section "Speed
+grade: 120 MHz", Clock tree of the grade). The sign-off's own skew figure, over registers with derates,
+is 0.603 ns and is not a limit.
+
+Left open: the router warns that switching neighbours could move the reset tree's upper nets by up to
+0.8 of the supply (RSZ-9971), which no check judges. Three fixes were tried and none was kept (run record
+"Crosstalk on the grade's core reset tree").

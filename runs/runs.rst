@@ -383,3 +383,20 @@ implementation"). Slack in ns at the slow corner at 8.333 ns.
      - 0
      - 0
      - 1,483,147
+   * - Trial: reset tree nets left to the electrical repair (run record "Crosstalk on the grade's core
+       reset tree")
+     - sign-off slack
+     - +0.005
+     - 0
+     - +0.074 (fast)
+     - 0
+     -
+     -
+   * - Trial: planned repeaters on the reset tree's wires
+     - ECO stage
+     - +0.034
+     - 0
+     - +0.100
+     - 0
+     - 0
+     -
