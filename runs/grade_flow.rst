@@ -205,5 +205,5 @@ grade: 120 MHz", Clock tree of the grade). The sign-off's own skew figure, over 
 is 0.603 ns and is not a limit.
 
 Left open: the router warns that switching neighbours could move the reset tree's upper nets by up to
-0.8 of the supply (RSZ-9971), which no check judges. Three fixes were tried and none was kept (run record
+0.8 of the supply (RSZ-9971), which no check judges. Five fixes were tried and none was kept (run record
 "Crosstalk on the grade's core reset tree").

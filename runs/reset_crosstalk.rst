@@ -5,7 +5,7 @@ The router's electrical repair on the grade warns that switching neighbours coul
 ahead of reset pins, the worst being the reset tree's root net at 0.76 to 0.81 of the supply
 (RSZ-9971). A glitch of that size on the core reset would reset the core in operation. No target of
 the specification and no check of the sign-off judges crosstalk, so the warning stands as a weakness
-of the grade. This record covers three fixes that were tried on the grade's flow, each in a full
+of the grade. This record covers the fixes that were tried on the grade's flow, three of them in a full
 layout from the grade's netlist in the development build. None was kept, and the release keeps the
 tree of the first implementation (run record "The 120 MHz grade, first implementation").
 
@@ -47,6 +47,14 @@ Trials
      - 2 nets, worst 0.65
      - 34 repeaters
      - setup +0.034 ns in the flow after the ECO
+   * - Repeaters every 400 µm on the upper nets only, with each wire's long leg in the lane band
+     - 1 net after global route (a leaf, 0.66); the ECO was not run
+     - 52 repeaters
+     - not timed
+   * - The same on every tree wire, leaves included
+     - global route overflowed
+     - 344 repeaters
+     -
 
 Leaving the nets to the repair cures the warning but rebuilds the tree into the chains that the planned
 tree replaced. The repair buffers each flagged net on its own, and the deepest sinks sat 25 buffers
@@ -55,9 +63,16 @@ below the synchroniser.
 The repeaters halved the flagged nets, but both nets left were long. Legalization had put
 ``reset_repeat_24`` at (182, 153) µm, far from the path that it was spaced along, and the wire to it from
 ``reset_repeat_25`` at (565, 365) µm came out 1,069 µm long. The other was a leaf whose group spread
-over about 850 µm, from x = 180 to 1,030 µm. Placing the repeaters on free sites, and grouping the
-leaves by distance, is the next step. The third trial is therefore not a full test of repeaters, and
-the release build was not held for it.
+over about 850 µm, from x = 180 to 1,030 µm.
+
+Two more trials ran in a scratch copy of the flow, up to global route. Each repeater's spot now lay on a
+path that leaves its driver vertically to the lane band, runs along it and drops to the load, so that
+no repeater stood on an SRAM. With repeaters on the root and branch nets only (52), the upper nets were
+no longer flagged, and only the leaf ``reset_tree_2_9_net``, whose group spreads over 850 µm, was left at
+0.66 of the supply. Repeaters on the leaves' far sinks as well took 344 cells and overflowed global
+routing, because many leaf groups reach across SRAM gaps. Grouping the leaves by distance rather than by
+count is the next step, with repeaters on the upper nets along the band. The release build was not held
+for it.
 
 Left open: the warning on the released layout, worst 0.77 of the supply on the root net after the ECO.
 The root and branch cells of the released tree stand at the sizes that the repairs gave them.
