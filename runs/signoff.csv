@@ -68,7 +68,7 @@ lph_array_eco1,exceptions,14
 lph_array_eco1,hold_slack_ns,0.096244
 lph_array_eco1,max_delays_ns,98.771
 lph_array_eco1,period_ns,8.771
-lph_array_eco1,power_mw,248.712
+lph_array_eco1,power_mw,596.584
 lph_array_eco1,setup_slack_ns,0.658199
 lph_array_eco1,synth_cells,0
 lph_array_eco1,timed_endpoints,2284
@@ -84,7 +84,7 @@ lph_eco1,exceptions,16
 lph_eco1,hold_slack_ns,0.061423
 lph_eco1,max_delays_ns,98.771
 lph_eco1,period_ns,8.771
-lph_eco1,power_mw,81.7834
+lph_eco1,power_mw,197.741
 lph_eco1,setup_slack_ns,0.184243
 lph_eco1,synth_cells,81029
 lph_eco1,timed_endpoints,39434
