@@ -238,16 +238,17 @@ supply to the macro's pins, may drop at most 1% (12 mV of 1.2 V).
    * - Macro of release 1.1, from its TopMetal1 pins
      - 2%
      - ``VDD`` 0.176% (2.11 mV), ``VSS`` 0.154% (1.85 mV)
-     - Power and IR run of ``lph_eco1`` with the sustained window (run record "SRAM power of the block")
+     - Whole sign-off run of ``lph_eco1`` on the release 2.0 build, with the sustained window (run
+       records "SRAM power of the block" and "Release 2.0 build")
    * - Macro of release 2.0, from its TopMetal1 pins
      - 2%
      - 0.237% (2.85 mV), the worse of ``VDD`` and ``VSS``
      - Whole sign-off run of ``lph_120``
    * - Array grid of release 1.1, from its TopMetal2 pins to the macro pins
      - 1%
-     - at most ``VDD`` 0.223%, ``VSS`` 0.232% (estimate)
-     - Whole sign-off run of ``lph_array_eco1`` scaled by the corrected block power (run record "SRAM
-       power of the block")
+     - ``VDD`` 0.092% (1.11 mV), ``VSS`` 0.096% (1.15 mV), with 197.7 mW in each block
+     - Whole sign-off run of ``lph_array_eco1`` on the release 2.0 build (run record "Release 2.0
+       build")
    * - Array grid of release 2.0
      - 1%
      - ``VDD`` and ``VSS`` at most 0.097% (1.17 mV), with 212.9 mW in each block
@@ -282,13 +283,14 @@ set-up included, and the SRAM figure lost the same share; it is too low for the 
      - 177.4
    * - 2.0, fast, 8.333 ns (SRAMs by the access count at the fast Liberty's energy)
      - 146.30
-     - not run
-     -
-     -
+     - 118.76
+     - 265.06
+     - 200.8 at 1.32 V
 
-The array's own cells draw 3.4 mW (whole sign-off run of ``lph_array`` at commit f7247ee). The sign-off
-gives power at the typical corner only, and its activity comes from a simulation without cell delays,
-so glitch power is left out.
+The array's own cells draw 3.4 mW (whole sign-off run of ``lph_array`` at commit f7247ee). The whole
+sign-off runs give power at the typical corner. The grade's logic at fast comes from the power check
+alone at ``fast_1p32V_m40C`` (``make grade-power-fast``, run record "Release 2.0 build"). Its activity,
+like every power run's, comes from a simulation without cell delays, so glitch power is left out.
 
 
 Clock
@@ -820,7 +822,7 @@ What was not checked
   scan path is covered by the scan flush simulation instead.
 * Dynamic IR drop and electromigration. Both IR figures are static, with ideal supplies at the pins of
   their level.
-* Power at the slow and fast corners, and glitch power at any corner.
+* Power at the slow corner, power of release 1.x at the fast corner, and glitch power at any corner.
 * A chip clock tree. Only the array's short trunks were timed, and the margins above assume a chip that
   feeds the macros no later, relative to its own registers, than the array does.
 * Drivers and loads other than the ``sg13g2_buf_4`` and the 10 fF and 20 fF of the SDC.

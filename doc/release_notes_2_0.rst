@@ -48,32 +48,68 @@ What the chip team must read again
 Sign-off
 ========
 
-Release 2.0 has no release commit yet. The figures below come from the development build of commit
-65cb441 (the layout flow of commit 73b00d5), whose whole sign-off runs were made without ``--release`` (run record "The 120 MHz grade, first
-implementation"). The release build from a clean checkout, which rebuilds and signs off all three
-releases with ``make signoff SIGNOFF_FLAGS=--release``, is still to be made, so release 2.0 is not
-signed off.
+The release commit is 295c0e7. From a clean checkout of commit f899b47, which differs from it only in
+documents, release 1.1's rows of the sign-off record and a new power configuration, ``make signoff
+SIGNOFF_FLAGS=--release`` rebuilt releases 1.0, 1.1 and 2.0 and passed every own check of all three
+(run record "Release 2.0 build"). Both levels of the grade gave SIGNOFF PASS with ``--release``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 32 44
+   :widths: 24 28 48
 
    * - Level
-     - Verdict (development build)
+     - Verdict with ``--release``
      - Figures
    * - ``lph_120``
-     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
      - setup +0.071 ns at slow, hold +0.092 ns at fast, 97,827 placed cells, 1.483 mm² of cells
    * - ``lph_array_120``
-     - SIGNOFF PASS, 31 checks
-     - setup +0.064 ns at slow, hold +0.056 ns at fast, IR drop 0.097% with 212.9 mW in each block; frozen to the release netlist, and the DEF is release 1.0's byte for byte
+     - SIGNOFF PASS, 32 checks
+     - setup +0.064 ns at slow, hold +0.056 ns at fast, IR drop 0.097% with 212.9 mW in each block;
+       frozen to the release netlist, and the DEF is release 1.0's byte for byte
 
-The project's own checks of the grade (``make grade-checks``) passed on the same build: clock tree at
-three corners (insertion 2.20, 1.47 and 1.06 ns, skew 0.565, 0.377 and 0.287 ns, SRAM lead 0.230 to
-0.316 ns at slow after derate), scan flush of the block and of the array, equivalence of the synthesized
-and routed netlists with the grade's RTL, TopMetal2 spacing, flat timing of the array (setup
-+0.175 ns, hold +0.071 ns, chain hops included), the Liberty views within 34.9 ps of the routed block,
-and the four-state reset checks.
+The project's own checks of the grade passed on the same build: clock tree at three corners (insertion
+2.20, 1.47 and 1.06 ns, skew 0.565, 0.377 and 0.287 ns, SRAM lead 0.230 to 0.316 ns at slow after
+derate), scan flush of the block and of the array, equivalence of the synthesized and routed netlists
+with the grade's RTL, TopMetal2 spacing, flat timing of the array (setup +0.175 ns, hold +0.071 ns,
+chain hops included), the Liberty views within 34.9 ps of the routed block, and the four-state reset
+checks. DRC with the kit's extra rules gave 0 errors on the final GDS.
+
+The same build gave releases 1.0 and 1.1 the checksums of their release notes. RELEASE_11_SENTENCE
+
+.. list-table:: Files of the release build
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - File
+     - Content
+     - SHA-256
+   * - ``lph.gds``
+     - Layout with fill cells and fill shapes
+     - ``222ffe550c364de55f2926f425a5c272f0ff624686c1aa1de677a129857c023d``
+   * - ``lph.lef``
+     - Abstract
+     - ``4c74ec597efc61735aeb7f63125bd596ad1109a0ccc54c0c335d82d6fc86b463``
+   * - ``lph.v``
+     - Routed netlist without fill cells, antenna diodes kept
+     - ``7c01dabb50d7f48009f635fd72e9b65f95b30bef1636a732ea5026762e84724d``
+   * - ``lph.def``
+     - Routed layout
+     - ``f41d65c1467423e67030d320ef0acade23756875db1837ce76763a6015b62777``
+   * - ``lph_slow.lib``
+     - Timing model, slow 1.08 V 125 C
+     - ``b126ea63887aefef1672858620ede47e5014fcd75f95e6173b81c26b696781e8``
+   * - ``lph_typ.lib``
+     - Timing model, typical 1.20 V 25 C
+     - ``cb7c8ccfa5f158ea64bcbdea04d1ba452f18ffcd061a345b45ea2608824134b5``
+   * - ``lph_fast.lib``
+     - Timing model, fast 1.32 V -40 C
+     - ``7b7bc90c059641128d50a7c527c4b1b264a854567771627e19ca9b9043db8981``
+   * - ``lph_array.gds``
+     - Array with the grade merged in
+     - ``7b64128286f5d4e4f836e553fd15ecb33fb070dfecb6e5cb578676bc8a7e929c``
+
+HANDOFF_NOTE
 
 Power
 =====
@@ -81,17 +117,15 @@ Power
 At the typical corner on the sustained workload at 8.333 ns, one instance draws 212.91 mW:
 115.08 mW in the SRAMs and 97.83 mW in the logic, 177.4 mA at 1.20 V. The SRAM figure equals the
 workload's accesses priced at the kit's energy (integration notes, section Power). At the fast corner
-the SRAMs alone take about 146.30 mW by the same count. The block's static drop is 0.237% of its 2%
-share; the array's is in the integration notes.
+the logic takes 118.76 mW in a power run of the same workload, and the SRAMs about 146.30 mW by the
+same count, about 265.1 mW or 200.8 mA at 1.32 V. The block's static drop is 0.237% of its 2% share;
+the array's is in the integration notes.
 
 Open items
 ==========
 
-- The release build and the ``--release`` runs (above).
-- The registers of the grade among themselves spread 0.53 ns at slow, more than the specification's
-  0.2 to 0.4 ns; the whole tree keeps within 0.6 ns.
 - The router's crosstalk warning on the reset tree's nets (up to 0.8 of the supply), which no check
-  judges.
-- DRC with the kit's extra rules on the grade's final GDS (``make grade-drc-extra``); it gave 0 errors
-  on the layout before the input diodes were added. The density rules on the grade's filled GDS pass but
-  TM2.c (``make grade-density``), which the chip's fill must meet, as for release 1.1.
+  judges. Five fixes were tried and none was kept (run record "Crosstalk on the grade's core reset
+  tree").
+- The density rules on the grade's filled GDS pass but TM2.c (``make grade-density``), which the chip's
+  fill must meet, as for release 1.1.

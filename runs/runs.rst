@@ -400,3 +400,11 @@ implementation"). Slack in ns at the slow corner at 8.333 ns.
      - 0
      - 0
      -
+   * - Release build of commit f899b47, ``--release`` (run record "Release 2.0 build")
+     - sign-off
+     - +0.071
+     - 0
+     - +0.092 (fast)
+     - 0
+     - 0
+     - 1,483,147

@@ -249,3 +249,11 @@ Not run or unchecked
 * ``macro_mw`` spreads the line buffers' loss evenly over all ten SRAMs, so the drop near the line
   buffers was not computed with their own current.
 * Release 1.0's figure (81.47 mW, 25.0 mW of it in the SRAMs) has the same cause and was not run again.
+
+Later runs
+----------
+
+The release 2.0 build ran the whole sign-off of ``lph_eco1`` and ``lph_array_eco1`` with this setting
+(197.74 mW, block drop 0.176%, array drop 0.096%) and of the grade (212.91 mW, block drop 0.237%, array
+drop 0.097%), and ``make grade-power-fast`` ran the grade's logic at the fast corner (118.76 mW) (run
+record "Release 2.0 build").
