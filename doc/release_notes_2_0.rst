@@ -75,7 +75,10 @@ with the grade's RTL, TopMetal2 spacing, flat timing of the array (setup +0.175 
 chain hops included), the Liberty views within 34.9 ps of the routed block, and the four-state reset
 checks. DRC with the kit's extra rules gave 0 errors on the final GDS.
 
-The same build gave releases 1.0 and 1.1 the checksums of their release notes. RELEASE_11_SENTENCE
+The same build gave releases 1.0 and 1.1 the checksums of their release notes. Release 1.1's two levels
+failed there on their record alone, whose power figure dated from before release 1.1's power check took
+the sustained window. Commit 295c0e7 renews those two rows, and on the same build at that commit
+``lph_eco1`` (31 checks) and ``lph_array_eco1`` (32 checks) gave SIGNOFF PASS with ``--release``.
 
 .. list-table:: Files of the release build
    :header-rows: 1
@@ -109,7 +112,10 @@ The same build gave releases 1.0 and 1.1 the checksums of their release notes. R
      - Array with the grade merged in
      - ``7b64128286f5d4e4f836e553fd15ecb33fb070dfecb6e5cb578676bc8a7e929c``
 
-HANDOFF_NOTE
+``make handoff-120`` collects the grade's package in ``build/handoff/lph_120/``, with the parasitics of
+its sign-off run and the stand-alone SDC files, and lists every checksum in its manifest. On the
+release build ``make handoff-120-check`` read it back with every setup and hold figure within 5 ps of
+the sign-off run's (two modes, three corners) and the netlist tied to the equivalence proof.
 
 Power
 =====

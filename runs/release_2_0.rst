@@ -62,11 +62,11 @@ Sign-off
      - SIGNOFF FAIL, 30 passed, levels and record failed
      - power 596.58 mW against the recorded 248.71 mW; levels failed because the block's run had failed
    * - ``lph_eco1``, commit 295c0e7
-     - ECO1_VERDICT
-     - ECO1_FIGURES
+     - SIGNOFF PASS, 31 checks
+     - setup +0.184 ns, hold +0.061 ns, 197.74 mW, IR drop 0.176%
    * - ``lph_array_eco1``, commit 295c0e7
-     - ARRAY_ECO1_VERDICT
-     - ARRAY_ECO1_FIGURES
+     - SIGNOFF PASS, 32 checks
+     - setup +0.658 ns, hold +0.096 ns, 596.58 mW, IR drop 0.096%
    * - ``lph_120``
      - SIGNOFF PASS, 31 checks
      - setup +0.071 ns at slow, hold +0.092 ns at fast, 212.91 mW (115.08 mW in the SRAMs), IR drop
@@ -97,7 +97,12 @@ had been estimated.
 Hand-off package of the grade
 -----------------------------
 
-HANDOFF_TEXT
+``make handoff-120`` built the grade's package from the release build at commit 295c0e7, and ``make
+handoff-120-check`` timed it with the stand-alone SDC files in two modes at three corners. Every setup
+and hold figure came within 5 ps of the sign-off run's (func slow: setup +0.071 ns; func fast: hold
++0.092 ns), no net was left unannotated, and the packaged netlist is the one that the equivalence proof
+accepted. The GDS, LEF, netlist, Liberty and SDC files equal those of the development build's package.
+The three SPEF files differ from it in their ``*DATE`` line alone.
 
 DRC with the kit's extra rules
 ------------------------------

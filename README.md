@@ -43,7 +43,9 @@ release notes, passed every own check of all three and gave SIGNOFF PASS with `-
 `lph_array`, `lph_120` (31 checks) and `lph_array_120` (32 checks), in 194.5 minutes on eight threads.
 Release 1.1's two levels failed there on their record alone, whose power figure had not been renewed
 after release 1.1's power check took the sustained window. The release commit 295c0e7 renews those
-two rows, and ECO1_RERUN_SENTENCE The open items are listed below, and the release notes are in
+two rows, and on the same build at that commit `lph_eco1` (31 checks) and `lph_array_eco1` (32 checks)
+gave SIGNOFF PASS with `--release`. All six levels of the three releases are therefore signed off.
+The open items are listed below, and the release notes are in
 `doc/release_notes_2_0.rst`.
 
 ![lph_120, the 120 MHz grade, after routing](runs/lph_120.png)
@@ -78,8 +80,8 @@ notes and run records.
 
 | Target | Specification | Release 2.0, 120 MHz grade | Release 1.1, where different | Run |
 |---|---|---|---|---|
-| Sign-off of the block | SIGNOFF PASS | `lph_120`: SIGNOFF PASS, 31 checks, with `--release` | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` (ECO1_TABLE) | whole `signoff run` |
-| Sign-off of the array | SIGNOFF PASS | `lph_array_120`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` (ARRAY_ECO1_TABLE) | whole `signoff run` |
+| Sign-off of the block | SIGNOFF PASS | `lph_120`: SIGNOFF PASS, 31 checks, with `--release` | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` release 1.1 build; again on the release 2.0 build at commit 295c0e7 | whole `signoff run` |
+| Sign-off of the array | SIGNOFF PASS | `lph_array_120`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` release 1.1 build; again on the release 2.0 build at commit 295c0e7 | whole `signoff run` |
 | Core clock | 8.333 ns for the grade, 8.771 ns for release 1.x | 8.333 ns (120 MHz) | 8.771 ns (114 MHz) | SDC, limits |
 | Setup at slow, 1.08 V, 125 C | 0.26 ns uncertainty, 5% OCV | +0.071 ns (chain outputs; register paths +0.297 ns, the SRAM reads) | +0.184 ns | signoff slack, extracted |
 | Hold at slow, typical and fast | 0.05 ns uncertainty | +0.092 ns (fast, both modes) | +0.061 ns (fast, shift mode) | signoff slack |
