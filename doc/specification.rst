@@ -1154,14 +1154,15 @@ the grade's core reset tree").
 Power of the grade
 ------------------
 
-The grade's whole sign-off run (``lph_120``, development build of this release) gives 212.91 mW at
-the typical corner on the sustained workload at 8.333 ns: 115.08 mW in the SRAMs and 97.83 mW in the
-logic, of which 29.78 mW is the clock tree. The SRAM figure holds the same added share for the power
-run's activity model as release 1.1's (integration notes, section Power), 1.05 mW on each SRAM, so that
-it equals the count of the workload's accesses priced at the kit's energy (114.15 mW). At the fast
-corner the same count gives 146.30 mW in the SRAMs; the logic was not run there. The static drop of
-the block is 0.237% (2.85 mV) against its 2%. The grid, its Metal5 straps over the SRAMs and its
-TopMetal1 pins are release 1.1's, so the array's grid joins the grade unchanged.
+The grade's whole sign-off run (``lph_120``, release build of this release) gives 212.91 mW at the
+typical corner on the sustained workload at 8.333 ns: 115.08 mW in the SRAMs and 97.83 mW in the logic,
+of which 29.78 mW is the clock tree. The SRAM figure holds the same added share for the power run's
+activity model as release 1.1's (integration notes, section Power), 1.05 mW on each SRAM, so that it
+equals the count of the workload's accesses priced at the kit's energy (114.15 mW). At the fast corner
+the same count gives 146.30 mW in the SRAMs, and a power run there gives 118.76 mW in the logic (``make
+grade-power-fast``). The static drop of the block is 0.237% (2.85 mV) against its 2%. The grid, its
+Metal5 straps over the SRAMs and its TopMetal1 pins are release 1.1's, so the array's grid joins the
+grade unchanged.
 
 
 Register map
