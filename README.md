@@ -238,7 +238,9 @@ tree, scan flush and four-state checks, the wrap run and the runs above that sta
 
 From a fresh clone of commit 65cb441 with an empty home folder, `.ci/run` passed its 27 steps in 1,666 s
 (lanes of 1,422 to 1,660 s), while a whole sign-off run of the grade's array and its hand-off check ran
-on the same machine; against 3,981 s for the 20 steps run in series on commit e3a57e1.
+on the same machine; against 3,981 s for the 20 steps run in series on commit e3a57e1. From a fresh
+clone of commit cad623e, with nothing else running, it passed all 27 steps in 1,899 s (wall time of the
+whole script, apt install included).
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
