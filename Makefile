@@ -1,6 +1,7 @@
 # Skagit-LPH build
 
 include tools/tools.mk
+include tools/crosstalk.mk
 
 DESIGN := lph
 THREADS := 8
@@ -200,26 +201,58 @@ early: $(BUILD)/place/$(DESIGN).odb array-synth
 	signoff run signoff/lph.toml --early $(BUILD)/place/$(DESIGN).def -j 4
 	signoff run signoff/lph_array.toml --early build/lph_array/synth/lph_array.v -j 4
 
-# Full sign-off of both levels of releases 1.0, 1.1 and 2.0 from the committed sources, with the
-# project's own checks of every build. A release build passes SIGNOFF_FLAGS=--release.
+# Full sign-off of both levels of releases 1.0, 1.1, 2.0 and 2.1 from the committed sources, with the
+# project's own checks and the crosstalk check of every build. A release build passes SIGNOFF_FLAGS=--release.
+#
+# Every layout is built first, in one make, because the stage rules of the patched copies and of the grade
+# call make again on shared folders. Then the sign-off runs of releases 1.x and of releases 2.x go side by
+# side in two streams, each with its own checks beside it, and with SIGNOFF_JOBS jobs a run; the checks'
+# makes take the patched copies as they stand (-o), so that the two streams never restamp them.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 7
+SIGNOFF_MADE := -o build/lph_eco1/src/done -o build/lph_120/src/done
 
-# The own checks read only finished layouts and write their own folders, so they run beside the
-# sign-off runs, with their output in build/own_checks.log.
-signoff: finish gds views array eco-gds eco-views eco-chains eco-array-gds grade-layout grade-gds grade-views grade-array-gds
-	status=0; \
-	{ $(MAKE) -k check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing check_liberty xprop; \
-	  first=$$?; $(MAKE) -k eco-checks eco-array-def eco-wrap; second=$$?; $(MAKE) -k grade-checks grade-array-def; \
-	  test $$? -eq 0 -a $$first -eq 0 -a $$second -eq 0; } > build/own_checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/lph.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lph_array.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lph_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lph_array_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lph_120.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/lph_array_120.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$checks || { echo "own checks failed, see build/own_checks.log"; status=1; }; \
-	grep -E '^(PASS|FAIL)|passed|failed|EQUIVALENT|Verdict' build/own_checks.log; \
+.PHONY: signoff-layouts signoff-1 signoff-2
+
+signoff-layouts: finish gds views array eco-gds eco-views eco-chains eco-array-gds grade-layout grade-gds grade-views \
+  grade-array-gds grade-eco grade-eco-picture
+
+signoff: signoff-layouts
+	@$(MAKE) --no-print-directory -j2 signoff-1 signoff-2 > build/signoff_streams.log 2>&1; status=$$?; \
+	grep -E '^(=== |PASS|FAIL|SIGNOFF|own checks|.*: crosstalk )' build/signoff_streams.log; exit $$status
+
+# $(call signoff_stream,NAME,CHECK MAKES,LEVELS): the own checks in the background, the levels' runs in turn
+define signoff_stream
+	@status=0; \
+	{ $(2); } > build/own_checks_$(1).log 2>&1 & checks=$$!; \
+	for level in $(3); do \
+	  echo "=== signoff run $$level"; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > build/signoff_$$level.log 2>&1 || status=1; \
+	  tail -1 build/signoff_$$level.log; \
+	done; \
+	wait $$checks || { echo "own checks failed, see build/own_checks_$(1).log"; status=1; }; \
+	grep -E '^(PASS|FAIL)|passed|failed|EQUIVALENT|Verdict|: crosstalk ' build/own_checks_$(1).log; \
 	exit $$status
+endef
+
+SIGNOFF_CHECKS_1 := status=0; \
+  $(MAKE) -k $(SIGNOFF_MADE) check_floorplan check_clock scan-flush scan-flush-array equiv check_tm2 flat_timing \
+    check_liberty xprop || status=1; \
+  $(MAKE) -k $(SIGNOFF_MADE) eco-checks eco-array-def eco-wrap || status=1; \
+  for level in lph lph_array lph_eco1 lph_array_eco1; do $(MAKE) $(SIGNOFF_MADE) crosstalk-$$level || status=1; done; \
+  exit $$status
+
+SIGNOFF_CHECKS_2 := status=0; \
+  $(MAKE) -k $(SIGNOFF_MADE) grade-checks grade-array-def || status=1; \
+  $(MAKE) -k $(SIGNOFF_MADE) grade-eco-checks grade-eco-except || status=1; \
+  for level in lph_120 lph_array_120 lph_120_eco1 lph_array_120_eco1; do $(MAKE) $(SIGNOFF_MADE) crosstalk-$$level || status=1; done; \
+  exit $$status
+
+signoff-1:
+	$(call signoff_stream,1,$(SIGNOFF_CHECKS_1),lph lph_array lph_eco1 lph_array_eco1)
+
+signoff-2:
+	$(call signoff_stream,2,$(SIGNOFF_CHECKS_2),lph_120 lph_array_120 lph_120_eco1 lph_array_120_eco1)
 
 clean:
 	rm -rf $(BUILD)
@@ -234,3 +267,5 @@ include mk/eco.mk
 include mk/eco_checks.mk
 include mk/grade.mk
 include mk/grade_checks.mk
+include mk/grade_eco.mk
+include mk/crosstalk.mk

@@ -1,0 +1,165 @@
+include = "signoff/lph_120_eco1.limits.toml"
+design = "build/lph_120/lph.json"
+
+# Release 2.1 is an ECO on the routed release 2.0 block: its core reset distribution is planned anew on
+# the sites that release 2.0 leaves free, and only the distribution's nets are routed again. The netlist
+# is proved against release 2.0's synthesized netlist, and the layout against release 2.0's.
+[files]
+synth = "build/lph_120/synth/lph.v"
+def = "build/lph_120_eco1/final/lph.def"
+gds = "build/lph_120_eco1/final/lph.gds"
+
+[frozen]
+start = "build/lph_120/final/lph.def"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+# The ECO stage removes the release tree's buffers and adds the distribution's cells (reset21_*) and the
+# repeaters of the scan-enable net that release 2.0's crosstalk check flags (xtalk21_*), as it records them
+# in build/lph_120_eco1/eco/eco.rpt; make grade-eco-except compares this list with that record.
+except = [
+    "reset_tree_0_33",
+    "reset_tree_1_8",
+    "reset_tree_1_16",
+    "reset_tree_1_24",
+    "reset_tree_1_32",
+    "reset_tree_2_1",
+    "reset_tree_2_2",
+    "reset_tree_2_3",
+    "reset_tree_2_4",
+    "reset_tree_2_5",
+    "reset_tree_2_6",
+    "reset_tree_2_7",
+    "reset_tree_2_9",
+    "reset_tree_2_10",
+    "reset_tree_2_11",
+    "reset_tree_2_12",
+    "reset_tree_2_13",
+    "reset_tree_2_14",
+    "reset_tree_2_15",
+    "reset_tree_2_17",
+    "reset_tree_2_18",
+    "reset_tree_2_19",
+    "reset_tree_2_20",
+    "reset_tree_2_21",
+    "reset_tree_2_22",
+    "reset_tree_2_23",
+    "reset_tree_2_25",
+    "reset_tree_2_26",
+    "reset_tree_2_27",
+    "reset_tree_2_28",
+    "reset_tree_2_29",
+    "reset_tree_2_30",
+    "reset_tree_2_31",
+    "reset21_*",
+    "xtalk21_*",
+]
+reason = "release 2.1 replaces the core reset distribution of the routed release 2.0 block: the cells listed are the release tree's buffers that the ECO removes, the reset21_ cells are the new distribution and the test-mode port's repeaters, and the xtalk21_ cells repeat a scan-enable net that switching neighbours could flip"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# Power on the sustained part of the workload at 8.333 ns, from the second line's first write into a
+# line buffer to the last line's last write, rather than over the fill and set-up before it. The power
+# run weighs each SRAM's read and write states by its enables' duty cycles taken one by one, while the
+# enables move together, and so counts about 9% fewer accesses than the bench makes in that window; the
+# rest is added to each SRAM here (run record "SRAM power of the block").
+[power]
+from_ns = 107290
+to_ns = 167310
+macro_mw.RM_IHPSG13_1P_1024x64_c2_bm_bist = 1.05
+
+# The kit's extra rules run on one core and took 72 minutes on this die; a release leaves them out
+# above 10,000 cells, and they passed on the routed block in the first two whole runs.
+[decks]
+extra_rules = false
+
+# Size of the ECO, from the ECO stage's record (run record "Release 2.1, the core reset against
+# crosstalk"): 100 cells added, the release tree's 33 buffers removed, and 103 nets routed, with 12 held
+# nets let go beside the route's last violations
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 100
+
+[[goal]]
+figure = "cells_removed"
+max = 33
+
+[[goal]]
+figure = "nets_rerouted"
+max = 115
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lph_120_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lph_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; functional mode holds the scan enable and test mode low"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 23, so the top byte of the write data is ignored as the register map states"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.release_n", "u_core_ctrl.u_reset_sync.meta"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through the core's reset synchroniser; the register crossings take a second, fully synchronous copy"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_regs.u_reset_sync.meta", "u_cfg_regs.u_reset_sync.release_n"]
+modes = ["func"]
+reason = "the register-side reset asserts asynchronously and is released through its reset synchroniser"
+
+# Toggles, levels and the other side's reset
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.param_req_toggle", "u_cfg_regs.coef_req_toggle", "u_cfg_regs.event_edge", "u_cfg_regs.count_edge", "u_core_ctrl.param_edge", "u_core_ctrl.coef_ack_toggle", "u_core_ctrl.event_toggle", "u_core_ctrl.count_toggle", "u_core_ctrl.fill_busy_level"]
+reason = "toggle handshakes and the fill-busy level between the register side and the core, each into a synchroniser of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_ctrl.u_reset_sync.q", "u_cfg_regs.u_reset_sync.release_n"]
+to = ["u_cfg_regs.u_core_reset_sync.meta", "u_core_ctrl.u_cfg_reset_sync.meta"]
+reason = "each side sees the other side's reset through a synchroniser, so that a sender's reset never reads as a toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["chain_w_index"]
+to = ["u_cfg_regs.u_level_sync.meta"]
+reason = "the instance index is a static strap from the west neighbour, read back in INFO through a synchroniser"
+
+# Held payloads
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.param_payload", "u_cfg_regs.coef_payload", "u_core_ctrl.coef_read_word", "u_core_ctrl.count_snapshot"]
+reason = "payloads are held stable in their sending registers from before the toggle flips until it is acknowledged, and are loaded only on a flip seen through the toggle synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "the last flop of the cfg_clk scan chain drives scan_out[8], which carries data in scan shift only; which flop that is follows placement, so the source is left open and the sink names the scan outputs"
+
+[[extra_bench]]
+top = "lph_reset_tb"
+files = ["build/lph_eco1/src/tb/lph_reset_tb.sv"]
+plusargs = ["+test=regs +period_ns=8.333", "+test=enable +period_ns=8.333", "+test=resets +period_ns=8.333", "+test=resets +verilator+rand+reset+2 +verilator+seed+11 +period_ns=8.333", "+test=reset_xfer +side=core +period_ns=8.333", "+test=reset_xfer +side=cfg +period_ns=8.333", "+test=reset_xfer +side=both +period_ns=8.333", "+test=core_reset_params +period_ns=8.333", "+test=sender_reset +period_ns=8.333", "+test=events +period_ns=8.333", "+test=chain +period_ns=8.333", "+test=bounds +period_ns=8.333"]
