@@ -268,4 +268,5 @@ include mk/eco_checks.mk
 include mk/grade.mk
 include mk/grade_checks.mk
 include mk/grade_eco.mk
+include mk/grade_eco_array.mk
 include mk/crosstalk.mk

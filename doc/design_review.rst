@@ -406,3 +406,64 @@ checked against the grade's constraints and its layout runs, and the fix column 
      - Low
      - The section names the Liberty comparison on ``lph_array_120`` and the frozen pins.
      - ``make grade-checks`` (Liberty against the routed macro), frozen check of ``lph_120``
+
+Review of the core reset against crosstalk
+==========================================
+
+The plan of release 2.1 was reviewed once, from the requirements, the plan, the specification's reset
+and test sections and the run record on the grade's crosstalk, for faults in operation, at mode changes
+and against the budgets. Each finding was checked against the plan and the released 2.0 layout's
+records, and the plan was fixed. The figures in the last two columns come from the release 2.1 ECO
+stage's records (run record "Release 2.1, the core reset against crosstalk") and the runs named there.
+
+.. list-table:: Findings on the core reset against crosstalk
+   :header-rows: 1
+   :widths: 6 34 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-1
+     - Leaves grouped by distance would drive the 56 output registers of ``code_data[55:0]`` in the west
+       pin gap from one buffer, against the fanout of eight that the Liberty allows.
+     - High
+     - At most eight pins a leaf, and a box buffer over several leaves where a box holds more pins; every
+       branch has its box buffer, so that all 222 reset pins stand 13 buffers below the bypass. The west
+       gap's 56 registers take seven leaves under one box buffer.
+     - Sign-off fanout and slew checks of ``lph_120_eco1``; the ECO stage's depth check and plan report
+       (2 to 8 pins a leaf)
+   * - R21-2
+     - The ECO's route moves neighbouring wires and the clock trunks even when they are held.
+     - High
+     - Every other net is held as fixed wiring during the route and restored after it. A first trial that
+       held the nets by ``dont_touch`` alone moved 722 of them; with fixed wiring only the 12 signal nets
+       beside the route's last violations were let go, 10 of them changed, and no clock net.
+     - ``make grade-eco-wiring`` (nets whose wiring changed), the sign-off's frozen clock tree check, the
+       clock tree check at three corners against release 2.0's figures
+   * - R21-3
+     - A repeater fixed at its mark lands on a cell of the band, packed to about 0.78, and a free one is
+       moved off its path.
+     - Medium-high
+     - Each new cell takes a site that release 2.0 leaves free and that no other net's Metal1 or Via1
+       covers, within a stated bound of its mark (60 µm for repeaters, 100 µm for the arms' ends, 200
+       µm for box and leaf buffers beside the packed pin gaps); the plan fails where none fits.
+     - The plan report (offsets at most 36 µm for repeaters, 74 µm for the arms' ends, 135 µm for
+       leaves) and the crosstalk figures at global route (worst 0.48)
+   * - R21-4
+     - The check can fail on the array's nets, which release 2.1 was to leave alone, and clock nets have
+       no figure.
+     - Medium
+     - The crosstalk check runs on the array of every release. Its test controls were flagged (1.39 and
+       1.28 of the supply), so release 2.1 repairs the array's own reset and test nets with repeaters,
+       lists the new cells in its frozen check and gives the chip's top a routing rule. Clock nets are
+       listed apart as not estimated.
+     - ``make crosstalk`` on all eight levels; the frozen check of ``lph_array_120_eco1``; integration
+       notes, section Resets and test controls
+   * - R21-5
+     - The fallback's region registers would shift chain data onto the reset pins in ``shift``.
+     - Medium
+     - Not taken: the ECO placed and routed the distribution, so the fallback and its bypasses were not
+       built.
+     - Not applicable; the scan flush and four-state checks run on release 2.1 as on 2.0

@@ -448,6 +448,26 @@ a hop. In ``test_mode`` the reset pins drive the flops' resets directly.
 The block's SDC bounds each reset pin by one ``clk`` period with the clock latency left out, and gives
 the resets no hold check, because the release is synchronised in both domains.
 
+Crosstalk on the resets and test controls
+-----------------------------------------
+
+``rst_n``, ``cfg_rst_n``, ``scan_en`` and ``test_mode`` are quiet in operation, so functional timing
+shows no glitch on them, yet a glitch would assert a reset, bypass the resets or shift the scan chains.
+Release 2.1 repeats these nets inside the macro and in its array (run record "Release 2.1, the core reset
+against crosstalk"), and the chip's own wiring to the array's pins must be repeated in the same way. The
+four pins lie within 31 µm of each other on the array's south edge (x = 6,077 to 6,108 µm, Metal4),
+and each feeds one port buffer just inside it. Drive each pin from a cell no weaker than
+``sg13g2_buf_4``, and place a repeater (``sg13g2_buf_8``, as inside the array) at least every 400 µm of
+wire, the last run into the pin included. A net shorter than that needs no repeater.
+
+The bound comes from the router's crosstalk estimate on the release 1.0 array at the grade's period,
+which flags a net that switching neighbours could move by 0.6 of the supply or more. There, runs of 0.85
+to 1.3 mm from ``sg13g2_buf_1``, ``sg13g2_buf_2`` and ``sg13g2_inv_4`` cells came to 0.46 to 0.53 of the
+supply, and the ``test_mode`` and ``scan_en`` nets, which run 3.1 mm each way along the strip from one
+``sg13g2_buf_4``, to 1.39 and 1.28. With repeaters about 400 µm apart, the estimate lists none of the
+89 reset and test nets of the release 2.1 array. The arrays of releases 1.0, 1.1 and 2.0 keep their
+unrepeated nets.
+
 
 Scan chains
 ===========

@@ -107,3 +107,8 @@ Open items
 - Four mutants survive at the block and four at the array, and no test covers them. The reasoning
   for each is in run record "Sign-off on the 62% outline", section Surviving mutants.
 - No bench run checks the 16-cycle bounds of ``LINE_COUNT`` and ``STATUS`` themselves.
+- Crosstalk on the resets and test controls (``make crosstalk``, checked after release): the router's
+  estimate flags the block's ``test_mode`` port net at 0.73 of the supply and one scan-enable net at
+  0.69, and the array's ``test_mode`` and ``scan_en`` nets at 1.39 and 1.28; it gives no figure to 1,633
+  scan-enable nets of the block or to the array's reset and test nets. The release keeps them; release
+  2.1 repeats these nets in its block and array (release notes 2.1).

@@ -149,3 +149,11 @@ the sign-off run's (two modes, three corners) and the netlist tied to the equiva
      - ``5903c8fa004ae536e2e3e022618a33eff40074187abb5ac164dac7813c86ba75``
 
 The SPEF files carry the sign-off run's ``*DATE`` line, so another build's differ in that line.
+
+Crosstalk
+=========
+
+The crosstalk check (``make crosstalk``), written after this release, flags the same nets as in release
+1.0: the block's ``test_mode`` port net at 0.73 of the supply and one scan-enable net at 0.71, and the
+array's ``test_mode`` and ``scan_en`` nets at 1.39 and 1.28. It gives no figure to 1,633 scan-enable nets
+of the block or to the array's reset and test nets. The release keeps them as open items.

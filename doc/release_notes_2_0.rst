@@ -130,8 +130,11 @@ the array's is in the integration notes.
 Open items
 ==========
 
-- The router's crosstalk warning on the reset tree's nets (up to 0.8 of the supply), which no check
-  judges. Five fixes were tried and none was kept (run record "Crosstalk on the grade's core reset
-  tree").
+- The router's crosstalk warning on the reset tree's nets. Five fixes were tried and none was kept (run
+  record "Crosstalk on the grade's core reset tree"). The crosstalk check (``make crosstalk``), written
+  for release 2.1, flags five of the tree's nets at 0.62 to 0.77 of the supply, the ``test_mode`` port
+  net at 0.73 and one scan-enable net at 0.84, and the array's ``test_mode`` and ``scan_en`` nets at 1.39
+  and 1.28; it gives no figure to 1,669 scan-enable nets of the block or to the array's reset and test
+  nets. The release keeps them; release 2.1 replaces the tree and repeats the other nets.
 - The density rules on the grade's filled GDS pass but TM2.c (``make grade-density``), which the chip's
   fill must meet, as for release 1.1.

@@ -1040,6 +1040,35 @@ registers, now the latest, move with their SRAM pins. The earliest SRAM pin stan
 the earliest register, so the 0.6 ns over both kinds of sink holds (clock tree check of the grade,
 development build of commit 65cb441).
 
+Three figures of skew are reported, and only the first is held to the 0.6 ns.
+
+.. list-table:: Skew of ``clk`` at slow
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Figure
+     - Sinks and derate
+     - Release 2.0
+     - Release 2.1
+   * - Clock tree check (``make grade-checks``)
+     - 9,135 register and 10 SRAM clock pins, each at the mean of its early and late arrival, so the
+       derates cancel
+     - 0.565 ns
+     - 0.565 ns
+   * - Same check, with the derates
+     - the same pins, latest late arrival against earliest early arrival
+     - 0.757 ns
+     - 0.757 ns
+   * - Sign-off's ``clock_skew_ns``
+     - the 9,451 clock pins of its tree check (both clocks' registers and the SRAMs), by the sign-off's
+       own measure, which it reports without a limit
+     - 0.609 ns
+     - SKEW21
+
+The release 2.0 figures come from its release build; release 2.1's from the clock tree check of its
+development build and the whole sign-off run of ``lph_120_eco1``. Release 2.1 leaves the clock tree as
+it is, so its first two figures equal release 2.0's.
+
 Product stage
 -------------
 
@@ -1129,27 +1158,69 @@ Core reset
 ----------
 
 The core reset leaves its synchroniser (``u_core_reset_sync``) through the test-mode bypass and
-drives the asynchronous resets of the core's flops. In release 1.x the layout's timing repair strung
-this net through chains of up to 35 buffers, about 7 ns at slow, with recovery slack left only because
-the tree of each sink came late. At 8.333 ns that margin shrinks by the full 0.44 ns, and the chains
-grow again with every new placement.
+drives the asynchronous resets of the core's 222 flops; the other flops have no asynchronous reset. In
+release 1.x the layout's timing repair strung this net through chains of up to 35 buffers, about 7 ns
+at slow, so the grade plans the net as a buffer tree instead, like a clock branch, and release 2.1
+plans it again from the floorplan.
 
-The grade builds the net as a planned tree instead, like a clock branch. The first buffer
-(``sg13g2_buf_16``) stands at the bypass. Below it the sinks are cut into halves along their longer
-spread into as many groups of near-equal size as the next level needs, at most eight, so that the
-leaves drive up to eight pins each. Every pin therefore sits the same number of buffers below the
-synchroniser, and each buffer stands at the middle of the group it drives (``sg13g2_buf_8`` inside the
-tree, ``sg13g2_buf_4`` at the leaves). The core reset reaches 222 pins, because the other flops have no
-asynchronous reset, so the tree has three levels and 33 buffers, in place of the 114 buffers that
-synthesis and repair had put on the net. The tree is built after placement, the synthesis and repair
-buffers on the net are removed first, and later repair leaves the tree's nets alone. Repair still
-resizes the tree's cells, so that in the released layout the first buffer is ``sg13g2_buf_4``, two of
-the four branch buffers and 23 of the 28 leaves are ``sg13g2_buf_1``, and the tree keeps its 33 buffers
-on three levels. The release reaches every flop well within one period, so every flop leaves reset on
-the same clock edge. The sign-off times recovery and removal at every corner, and the testbench's reset
-and first-access tests run unchanged on the grade. The router warns that switching neighbours could
-move the tree's upper nets by up to 0.8 of the supply, which no check judges (run record "Crosstalk on
-the grade's core reset tree").
+Release 2.0 cut its tree by sink count into three levels of 33 buffers. That put the root net across
+2.2 mm of the die (3,185 µm of wire) and let one leaf group spread over 850 µm, and the timing repair
+then shrank the cells (the first buffer to ``sg13g2_buf_4``, 23 of the 28 leaves to ``sg13g2_buf_1``).
+The router's crosstalk estimate flags five of its nets, the root at 0.77 of the supply, and a glitch of
+that size on an asynchronous reset would reset the core in operation. Release 2.1 keeps every other
+cell and wire of release 2.0 and replaces the tree with the distribution below, as an ECO on the routed
+block (run record "Release 2.1, the core reset against crosstalk").
+
+.. list-table:: Core reset distribution of release 2.1, from the bypass down
+   :header-rows: 1
+   :widths: 22 14 26 38
+
+   * - Level
+     - Cells
+     - Cell
+     - Routed wire a net
+   * - Root, at the bypass
+     - 1
+     - ``sg13g2_buf_16``
+     - 408 µm, to the five arms' first repeaters
+   * - Arm repeaters, along the lane band
+     - 5 × 9
+     - ``sg13g2_buf_8``
+     - 21 to 671 µm, 308 µm or less but for two
+   * - Arm ends
+     - 5
+     - ``sg13g2_buf_16``
+     - 118 to 541 µm, to the box buffers
+   * - Box buffers
+     - 9
+     - ``sg13g2_buf_8``
+     - 15 to 406 µm, to their leaves
+   * - Leaves
+     - 31
+     - ``sg13g2_buf_4``
+     - 73 to 368 µm, to 2 to 8 reset pins
+
+The pins are grouped by distance into nine boxes of at most 300 µm a side, none of which reaches across
+an SRAM. Each leaf drives at most eight pins of one box and stands at their centre, or at the nearest
+free site where the pin gaps are packed (up to 135 µm away, in the west gap and the two lowest-row gaps
+that hold the output registers). A box buffer drives the leaves of its box (the west gap's 56 output
+registers take seven), and every branch has one, so every reset pin sits 13 buffers below the
+synchroniser. The five arms leave the root along the lane band at their own levels 30 µm apart, each
+with the same ten repeaters, spaced evenly along its path (259 µm apart on the longest arm, to the west
+gap, and closer on the shorter ones). Every cell stands on a site that release 2.0 leaves free, and its
+size is held through the routing. The upper nets carry a double-width, double-spacing rule where the
+route keeps it (five of them give it up beside their pins), and every other net of the block is held
+while the distribution is routed.
+
+At slow the release reaches the reset pins 4.19 to 4.67 ns after the clock edge at the synchroniser's
+source, a spread of 0.49 ns (release 2.0: 3.79 to 4.59 ns, 0.80 ns). Every flop therefore leaves reset
+on the same clock edge. The router's estimate puts every net of the distribution under 0.52 of the
+supply against its threshold of 0.6.
+
+The test-mode port's net, which selects both bypasses, ran unbuffered for 820 µm from its pin to the
+core bypass (0.73 of the supply). Release 2.1 gives it three ``sg13g2_buf_8`` repeaters, the first beside
+the pin. One net of the scan-enable tree (``net23468``, 0.84 with ``scan_en`` switching) takes two
+repeater chains through the channel between ``AGE0`` and ``LBA1``. Neither changes the logic.
 
 Power of the grade
 ------------------

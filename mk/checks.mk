@@ -2,6 +2,7 @@
 
 FLAT_BUILD := build/flat
 FLAT_SDC := constraints/lph_array_func.sdc
+FLAT_ARRAY_BUILD ?= build/lph_array
 FLAT_INPUTS := $(FLAT_BUILD)/lph_array.v $(BUILD)/final/lph.odb $(FLAT_SDC)
 LIBERTY_VIEWS := $(foreach corner,slow typ fast,$(BUILD)/views/lph_$(corner).lib)
 
@@ -17,12 +18,13 @@ endif
 # and write where FLAT_OUT names.
 flat_timing check_liberty: export FLAT_OUT = $(FLAT_BUILD)
 flat_timing check_liberty: export FLAT_SDC := $(FLAT_SDC)
+flat_timing check_liberty: export FLAT_ARRAY := $(FLAT_ARRAY_BUILD)/final
 flat_timing check_liberty $(FLAT_BUILD)/lph_array.v: private THREADS := $(FLAT_THREADS)
 
 # Netlist of the routed array with its antenna diodes, which its parasitics name
-$(FLAT_BUILD)/lph_array.v: build/lph_array/final/lph_array.def flow/lph_array/write_views.tcl
+$(FLAT_BUILD)/lph_array.v: $(FLAT_ARRAY_BUILD)/final/lph_array.def flow/lph_array/write_views.tcl
 	@mkdir -p $(@D)
-	BUILD_DIR=build/lph_array LPH_VIEWS=$(LPH_VIEWS) ARRAY_VIEWS_DIR=$(@D) \
+	BUILD_DIR=$(FLAT_ARRAY_BUILD) LPH_VIEWS=$(LPH_VIEWS) ARRAY_VIEWS_DIR=$(@D) \
 	  $(call layout,flow/lph_array/write_views.tcl,$(@D)/write_views.log)
 
 # Slow and fast corners in a run each, flat and on the blocks' views, then the verdict over both

@@ -22,13 +22,12 @@ $(CROSSTALK)/$(1).rpt: $(2)/final/lph.odb $(2)/final/lph.spef $(3) scripts/check
 	mv $$@.new $$@
 endef
 
-# $(call crosstalk_array,LEVEL,BLOCK VIEWS,SDC)
+# $(call crosstalk_array,LEVEL,BLOCK VIEWS,SDC,ARRAY FINAL FOLDER)
 define crosstalk_array
-$(CROSSTALK)/$(1).rpt: $(ARRAY_BUILD)/final/$(ARRAY).odb $(ARRAY_BUILD)/final/$(ARRAY).spef $(2)/lph_slow.lib $(3) \
-  scripts/check_crosstalk.tcl $(CROSSTALK_ESTIMATE)
+$(CROSSTALK)/$(1).rpt: $(4)/$(ARRAY).def $(2)/lph_slow.lib $(3) scripts/check_crosstalk.tcl $(CROSSTALK_ESTIMATE)
 	@mkdir -p $(CROSSTALK)
 	rm -f $$@ $(CROSSTALK)/$(1).log
-	CHECK_ODB=$(ARRAY_BUILD)/final/$(ARRAY).odb CHECK_SPEF=$(ARRAY_BUILD)/final/$(ARRAY).spef CHECK_SDC=$(3) \
+	CHECK_ODB=$(4)/$(ARRAY).odb CHECK_SPEF=$(4)/$(ARRAY).spef CHECK_SDC=$(3) \
 	  CHECK_LEVEL=array CHECK_LIBS="$(CROSSTALK_CELL_SLOW) $(2)/lph_slow.lib" CHECK_REPORT=$$@.new \
 	  CHECK_LOG=$(CROSSTALK)/$(1).log \
 	  $$(call layout,scripts/check_crosstalk.tcl,$(CROSSTALK)/$(1).log) || true
@@ -40,10 +39,10 @@ $(eval $(call crosstalk_block,lph,$(BUILD),constraints/lph_func.sdc))
 $(eval $(call crosstalk_block,lph_eco1,$(ECO),constraints/lph_func.sdc))
 $(eval $(call crosstalk_block,lph_120,$(GRADE),$(GRADE_SDC)))
 $(eval $(call crosstalk_block,lph_120_eco1,$(GRADE_ECO),$(GRADE_SDC)))
-$(eval $(call crosstalk_array,lph_array,$(BUILD)/views,constraints/lph_array_func.sdc))
-$(eval $(call crosstalk_array,lph_array_eco1,$(ECO)/views,constraints/lph_array_func.sdc))
-$(eval $(call crosstalk_array,lph_array_120,$(GRADE)/views,$(GRADE_ARRAY_SDC)))
-$(eval $(call crosstalk_array,lph_array_120_eco1,$(GRADE_ECO)/views,$(GRADE_ARRAY_SDC)))
+$(eval $(call crosstalk_array,lph_array,$(BUILD)/views,constraints/lph_array_func.sdc,$(ARRAY_BUILD)/final))
+$(eval $(call crosstalk_array,lph_array_eco1,$(ECO)/views,constraints/lph_array_func.sdc,$(ARRAY_BUILD)/final))
+$(eval $(call crosstalk_array,lph_array_120,$(GRADE)/views,$(GRADE_ARRAY_SDC),$(ARRAY_BUILD)/final))
+$(eval $(call crosstalk_array,lph_array_120_eco1,$(GRADE_ECO)/views,$(GRADE_ARRAY_SDC),$(GRADE_ECO_ARRAY)/final))
 
 CROSSTALK_LEVELS := lph lph_array lph_eco1 lph_array_eco1 lph_120 lph_array_120 lph_120_eco1 lph_array_120_eco1
 

@@ -92,18 +92,6 @@ $(GRADE_ECO)/views/lph_%.lib: $(GRADE_ECO)/final/lph.odb $(GRADE_FLOW)/views.tcl
 	@mkdir -p $(@D)
 	BUILD_DIR=$(GRADE_ECO) VIEW_CORNER=$* $(call layout,$(GRADE_FLOW)/views.tcl,$(@D)/$*.log)
 
-# The array: release 1.0's layout and netlist with the 2.1 block
-grade-eco-array-gds: $(GRADE_ECO_ARRAY)/lph_array.gds $(GRADE_ECO_ARRAY)/lph_array.def
-
-$(GRADE_ECO_ARRAY)/lph_array.def: $(ARRAY_BUILD)/final/$(ARRAY).def
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(GRADE_ECO_ARRAY)/lph_array.gds: $(ARRAY_BUILD)/final/$(ARRAY).def $(GRADE_ECO)/final/lph.gds $(GRADE_ECO)/views/lph.lef $(ARRAY_FLOW)/gds.py
-	@mkdir -p $(@D)
-	LPH_VIEWS=$(GRADE_ECO)/views $(PYTHON_EXE) $(ARRAY_FLOW)/gds.py $< $(GRADE_ECO)/final/lph.gds $@ > $(@D)/gds.log 2>&1 \
-	  || { cat $(@D)/gds.log; exit 1; }
-
 # Picture of the 2.1 block with the distribution's cells marked
 grade-eco-picture: runs/$(GRADE_ECO_NAME).png
 
@@ -114,7 +102,12 @@ runs/$(GRADE_ECO_NAME).png: $(GRADE_ECO)/final/lph.gds $(GRADE_ECO)/eco/lph.odb 
 
 # Own checks of release 2.1, by release 2.0's rules on the 2.1 build. The synthesized netlist is release
 # 2.0's, which the ECO's netlist is proved against; the scan chains are release 2.0's, which the ECO
-# leaves as they are; the floorplan check reads the ECO stage's DEF, before fill.
+# leaves as they are; the floorplan check reads the ECO stage's DEF, before fill; and the array's checks
+# read the 2.1 array. The ECO has no placement stage, so the lane band is judged on the routed layout,
+# where the clock tree and the repair buffers stand too: release 2.0's routed layout packs it to 0.820 by
+# the same check (its placement to 0.777 against the placement's 0.80), and the ECO may add its own cells
+# to that, up to the bound below.
+GRADE_ECO_LANE_DENSITY := 0.825
 .PHONY: grade-eco-checks grade-eco-synth grade-eco-except
 
 grade-eco-synth: $(GRADE_ECO)/synth/lph.v
@@ -126,7 +119,9 @@ $(GRADE_ECO)/synth/lph.v: $(GRADE)/synth/lph.v
 grade-eco-checks: $(GRADE_ECO)/synth/lph.v
 	$(MAKE) grade-checks GRADE_CHECK_BUILD=$(GRADE_ECO) GRADE_CHECKS=$(GRADE_ECO)/checks GRADE_CHECK_DESIGNS=$(GRADE) \
 	  GRADE_CHECK_ARRAY_GDS=$(GRADE_ECO_ARRAY)/lph_array.gds GRADE_CHECK_CHAINS=$(GRADE)/place/scan_chains.rpt \
-	  GRADE_CHECK_FLOORPLAN_STAGE=eco GRADE_CHECK_FLOORPLAN_DEF=$(GRADE)/floorplan/lph.def
+	  GRADE_CHECK_FLOORPLAN_STAGE=eco GRADE_CHECK_FLOORPLAN_DEF=$(GRADE)/floorplan/lph.def \
+	  FLAT_ARRAY_BUILD=$(GRADE_ECO_ARRAY) SCAN_ARRAY_NETLIST=$(GRADE_ECO_ARRAY)/final/$(ARRAY).v \
+	  GRADE_CHECK_LIMITS='$(subst CHECK_LANE_DENSITY=place_density,CHECK_LANE_DENSITY=$(GRADE_ECO_LANE_DENSITY),$(GRADE_CHECK_LIMITS))'
 
 # The frozen check's exception list in the sign-off configuration against the ECO stage's record
 grade-eco-except: $(GRADE_ECO)/eco/lph.odb

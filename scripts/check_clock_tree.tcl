@@ -170,6 +170,23 @@ foreach clock $clock_ports {
         $corner $clock $latest $max_insertion]
     check [expr {$latest - $earliest <= $max_skew}] [format "%s %s skew %.3f ns (limit %.2f)" \
         $corner $clock [expr {$latest - $earliest}] $max_skew]
+
+    # The same sinks with the derates kept: latest late arrival against earliest early arrival
+    set lates {}
+    set earlies {}
+    set pins [register_pins $clock]
+    if {$clock eq "clk"} {
+        foreach sram $sram_cells {
+            lappend pins [get_pins -of_objects $sram -filter "name == A_CLK"]
+        }
+    }
+    foreach pin $pins {
+        lappend lates [get_property $pin arrival_max_rise]
+        lappend earlies [get_property $pin arrival_min_rise]
+    }
+    puts [format "FIGURE %s %s skew with derates %.3f ns over %d clock pins (latest late %.3f, earliest early %.3f ns)" \
+        $corner $clock [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$earlies]}] [llength $pins] \
+        [tcl::mathfunc::max {*}$lates] [tcl::mathfunc::min {*}$earlies]]
 }
 
 # Clock path of a sink pin: the driving pins from the sink back to the clock port, nearest first

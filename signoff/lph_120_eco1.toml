@@ -12,9 +12,10 @@ gds = "build/lph_120_eco1/final/lph.gds"
 [frozen]
 start = "build/lph_120/final/lph.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# The ECO stage removes the release tree's buffers and adds the distribution's cells (reset21_*) and the
-# repeaters of the scan-enable net that release 2.0's crosstalk check flags (xtalk21_*), as it records them
-# in build/lph_120_eco1/eco/eco.rpt; make grade-eco-except compares this list with that record.
+# The ECO stage removes the release tree's buffers, as it records them in build/lph_120_eco1/eco/eco.rpt,
+# and make grade-eco-except compares this list with that record. The cells that it adds (reset21_* and
+# xtalk21_*) are not listed: the frozen check counts an added cell as a change only on the clock tree, and
+# refuses a name that matches no change.
 except = [
     "reset_tree_0_33",
     "reset_tree_1_8",
@@ -49,10 +50,8 @@ except = [
     "reset_tree_2_29",
     "reset_tree_2_30",
     "reset_tree_2_31",
-    "reset21_*",
-    "xtalk21_*",
 ]
-reason = "release 2.1 replaces the core reset distribution of the routed release 2.0 block: the cells listed are the release tree's buffers that the ECO removes, the reset21_ cells are the new distribution and the test-mode port's repeaters, and the xtalk21_ cells repeat a scan-enable net that switching neighbours could flip"
+reason = "release 2.1 replaces the core reset distribution of the routed release 2.0 block: the cells listed are the release tree's buffers that the ECO removes for its new distribution"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -1,0 +1,193 @@
+Release 2.1, the core reset against crosstalk
+=============================================
+
+Release 2.0 left the router's crosstalk warning on the grade's core reset tree (run record "Crosstalk on
+the grade's core reset tree"): switching neighbours could pull the tree's root net to 0.77 of the supply.
+Release 2.1 replaces the tree, as an ECO on release 2.0's routed database, with a distribution planned
+from the floorplan, and repeats the two other nets of the block that the new crosstalk check flags. All
+other cells keep their place and size, and all other nets but 10 keep their wiring.
+
+The crosstalk check
+-------------------
+
+``scripts/check_crosstalk.tcl`` reads the router's estimate on a final routed database and lists every
+net between an asynchronous reset, scan enable or test-mode pin and its source, through buffers,
+inverters and muxes. The estimate gives each net that it judges a share of the supply, and the router
+flags the nets at 0.6 or more (its warning RSZ-9971 counts exactly those, which the check compares). We
+read it three ways. With the functional constraints as they stand it judges the nets ahead of set and
+reset pins. Under the router's sign-off aim it also judges nets into blocks and some data nets by their
+timing windows. And since nets under case analysis are not estimated, the test controls' nets come from
+two more estimates, each with one control's case analysis lifted. Tie nets are constants and are
+counted apart, and clock nets, which the estimate skips, are listed apart with their routing rule. The
+check fails on a flagged net, on a judged net without a figure, and on an estimate or warning that it
+cannot read. ``scripts/crosstalk_verdict.py`` then compares the faults with ``signoff/crosstalk.open``,
+where each item that a released layout cannot change stands with its reason.
+
+.. list-table:: Crosstalk check of every release (``make crosstalk``)
+   :header-rows: 1
+   :widths: 18 14 36 32
+
+   * - Level
+     - Verdict
+     - Flagged (share of the supply)
+     - Without a figure
+   * - ``lph`` (1.0)
+     - FAIL, open
+     - ``test_mode`` 0.73, scan-enable ``_16802_`` 0.69
+     - 1,633 scan-enable nets
+   * - ``lph_eco1`` (1.1)
+     - FAIL, open
+     - ``test_mode`` 0.73, ``_16802_`` 0.71
+     - 1,633 scan-enable nets
+   * - ``lph_120`` (2.0)
+     - FAIL, open
+     - root ``reset_tree_0_33_net`` 0.77, three branch nets 0.63 to 0.71, leaf ``reset_tree_2_9_net``
+       0.62, ``test_mode`` 0.73, scan-enable ``net23468`` 0.84
+     - 1,669 scan-enable nets
+   * - ``lph_120_eco1`` (2.1)
+     - FAIL, open
+     - none; worst 0.53 (reset 0.52, test mode 0.47)
+     - 1,675 scan-enable nets
+   * - arrays of 1.0, 1.1 and 2.0
+     - FAIL, open
+     - ``test_mode_buffered1142`` 1.39, ``scan_en_buffered1141`` 1.28
+     - 10 of the 15 reset nets, the ``scan_en`` and ``test_mode`` port nets
+
+The estimate gives no figure to most scan-enable nets, because they end at the scan flops' SCE, a data
+pin, and the aim judges only some data nets. At the array top it judges nothing without the aim, since
+the blocks' reset pins are plain inputs of their timing views. These items stay open with reasons that
+begin with "tool:", so the check fails on every release. The 107 clock nets of the block and 13 of the
+array are not estimated.
+
+The distribution
+----------------
+
+``scripts/reset_plan.py`` plans it from the sinks and free sites that ``flow/lph_120_eco1/sinks.tcl``
+reads from release 2.0's database:
+
+- The 222 reset pins are agglomerated into nine boxes of at most 300 µm a side that overlap no SRAM, and
+  each box is halved along its longer side into leaves of at most eight pins (31 leaves, 2 to 8 pins).
+- A box buffer drives each box's leaves, and the box buffers are gathered into five arms of at most
+  400 µm a side.
+- The root (``sg13g2_buf_16``) stands at the bypass. Each arm runs from it to the lane band, along the
+  band at its own level (30 µm apart, around y = 470 µm) and then to its box buffers, with ten repeaters
+  spaced evenly along its path. The longest arm (2,587 µm, to the west gap) sets that number at 280 µm or
+  less a segment, and every arm takes the same number so that all pins stand at depth 13.
+- Each cell takes the nearest site that release 2.0 leaves free (fill cells count as free) and that no
+  other net's Metal1 wire or Via1 cut covers, within a bound of its mark. The plan fails if a cell finds
+  none or if a net's spanning tree is longer than its bound.
+
+.. list-table:: Plan report, against the bounds
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Level
+     - Cells
+     - Offset from the mark
+     - Spanning-tree wire
+   * - root
+     - 1 × ``sg13g2_buf_16``
+     - 30.9 µm (60)
+     - 315 µm (450)
+   * - arm repeaters
+     - 45 × ``sg13g2_buf_8``
+     - 36.1 µm (60)
+     - 334 µm (450)
+   * - arm ends
+     - 5 × ``sg13g2_buf_16``
+     - 74.3 µm (100)
+     - 500 µm (600)
+   * - box buffers
+     - 9 × ``sg13g2_buf_8``
+     - 50.7 µm (200)
+     - 351 µm (700)
+   * - leaves
+     - 31 × ``sg13g2_buf_4``
+     - 135.2 µm (200)
+     - 377 µm (620)
+   * - test mode
+     - 3 × ``sg13g2_buf_8``
+     - 34.0 µm (100)
+     - 352 µm (500)
+   * - scan-enable chains
+     - 6 × ``sg13g2_buf_8``
+     - 17.5 µm (60)
+     - 374 µm (450)
+
+The leaves' offsets are large because the bottom 100 µm of each lowest-row pin gap, where the output
+registers stand, has no free site.
+
+The ECO stage
+-------------
+
+``flow/lph_120_eco1/eco.tcl`` removes the release tree's 33 buffers and their nets, places the 100 new
+cells on their planned sites, checks that every reset pin is 13 buffers below the bypass, and holds every
+new cell at its size. For the route every other net is set to fixed wiring and held, the upper nets take
+a double-width, double-spacing rule, and only the 103 new or rewired nets are routed. Where the held
+wiring leaves violations, the signal nets beside them are let go (clock nets stay held) and the
+distribution's nets there give up the wide rule, for up to three rounds. The stage then restores the
+held nets, writes its record (``eco/eco.rpt``: cells added and removed, nets routed, let go and narrowed)
+and extracts. ``make grade-eco-wiring`` compares the DEF with release 2.0's and fails if any other net's
+wiring changed.
+
+.. list-table:: Size of the ECO
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Count
+   * - cells added
+     - 100 (91 of the distribution, 3 on ``test_mode`` and 6 on ``net23468``)
+   * - cells removed
+     - 33 (the release tree's buffers)
+   * - cells moved or resized
+     - 0
+   * - nets routed
+     - 103 (100 new, and ``_00861_``, ``test_mode`` and ``net23468`` rewired)
+   * - held nets let go beside violations
+     - 12, of which 10 changed their wiring; no clock net
+   * - nets that gave up the wide rule
+     - 5
+
+Tries
+-----
+
+Each try was judged by the estimate at global route and after the route of the ECO stage, before the
+finish and sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - Try
+     - Worst at global route
+     - Worst after the route
+     - Result
+   * - Seven repeaters an arm at 374 µm, other nets held by ``dont_touch`` only
+     - 0.49
+     - 0.48
+     - the router moved 722 other nets to make way
+   * - The same with every other net set to fixed wiring
+     - 0.49
+     - 0.58
+     - 210 violations where new cells stood under other nets' Metal1 wiring
+   * - Sites clear of other nets' Metal1 and Via1, nets beside the last violations let go
+     - 0.49
+     - 0.58
+     - clean, 11 nets let go, but 0.02 short of the threshold
+   * - ``sg13g2_buf_16`` repeaters
+     -
+     -
+     - no free site within 60 µm in the band
+   * - Ten repeaters an arm at 280 µm or less, each arm at its own level
+     - 0.48
+     - 0.52
+     - kept; with two repeaters the test-mode net stood at 0.57, with three at 0.47
+
+Timing of the ECO stage, from its own extraction: setup +0.026 ns and hold +0.077 ns (release 2.0's
+finish stage: +0.025 and +0.078 ns), recovery +4.88 ns at slow (release 2.0: +4.84 ns).
+
+Not run or not checked
+----------------------
+
+- The scan-enable nets without a figure are not judged for crosstalk, in any release.

@@ -5,7 +5,8 @@ The hard macro `lph` corrects 16,384 elements a line for luminous efficiency and
 density into an 8-bit on-time code and sends the codes out grouped into strobe slots under a
 programmable peak-current limit. It runs at 114 MHz on IHP SG13G2 with 16 lanes and ten 1024x64 SRAMs,
 and the chip places it three times, abutted, on the head-interface spine (`lph_array`). Release 2.0 is
-a 120 MHz grade of the same macro, a drop-in on release 1.1's outline and pins (`lph_120`).
+a 120 MHz grade of the same macro, a drop-in on release 1.1's outline and pins (`lph_120`), and release
+2.1 is that grade with its core reset made safe against crosstalk (`lph_120_eco1`).
 
 ![lph after routing](runs/lph.png)
 
@@ -50,8 +51,34 @@ The open items are listed below, and the release notes are in
 
 ![lph_120, the 120 MHz grade, after routing](runs/lph_120.png)
 
+**Release 2.1 replaces the grade's core reset tree, as an ECO on release 2.0's routed block** (run
+record "Release 2.1, the core reset against crosstalk"). In release 2.0 switching neighbours could pull
+the tree's root net to 0.77 of the supply by the router's own estimate, and a glitch of that size on an
+asynchronous reset would reset the core in operation. Release 2.1 plans a new distribution on the sites
+that release 2.0 leaves free (a root at the bypass, five arms of ten repeaters along the lane band, nine
+box buffers and 31 leaves of at most eight pins, every reset pin 13 buffers below the synchroniser),
+repeats the test-mode port's net and one scan-enable net, and routes only those nets with every other net
+held. It added 100 cells, removed the old tree's 33, moved none, and changed the wiring of 10 other nets
+that the route let go. The array's own reset and test nets take 70 repeaters in the same way. Function,
+register map, outline, pins and budgets are release 2.0's. SIGNOFF_STATUS_2_1
+
+![lph_120_eco1, release 2.1, the distribution's cells in red](runs/lph_120_eco1.png)
+
+**Crosstalk on the resets and test controls.** `make crosstalk` lists, for every release at both
+levels, each net that drives an asynchronous reset, scan enable or test-mode pin with the router's
+estimate of how far switching neighbours could move it, and fails on a flagged net (0.6 of the supply or
+more) or a net without a figure. It fails on every release. On releases 1.0, 1.1 and 2.0 it flags
+nets that those releases keep: the test-mode port's net (0.73 in each block), a scan-enable net (0.69,
+0.71 and 0.84), release 2.0's five reset-tree nets (0.62 to 0.77), and the arrays' `test_mode` and
+`scan_en` nets (1.39 and 1.28). On release 2.1 it flags none, with 0.53 the worst in the block. What
+stays open on every release is the nets that the estimate gives no figure: 1,633 to 1,675 scan-enable
+nets of each block, because they end at data pins, and the arrays' reset and test nets, because the
+blocks' pins are plain inputs of their timing views. Clock nets are not estimated, so crosstalk on them is
+not checked. `signoff/crosstalk.open` lists every open item with its reason.
+
 The chip team's reference is in `doc/integration.rst`, and the releases in `doc/release_notes.rst`
-(1.0), `doc/release_notes_1_1.rst` (1.1) and `doc/release_notes_2_0.rst` (2.0).
+(1.0), `doc/release_notes_1_1.rst` (1.1), `doc/release_notes_2_0.rst` (2.0) and
+`doc/release_notes_2_1.rst` (2.1).
 
 ## RTL freeze
 
