@@ -140,3 +140,16 @@ GRADE_ECO_HANDOFF_SETTINGS = HANDOFF_LAYOUT=$(GRADE_ECO)/final HANDOFF_VIEWS=$(G
 handoff-120-eco1 handoff-120-eco1-check: handoff-120-eco1%:
 	$(MAKE) $(addprefix -o ,$(GRADE_ECO)/final/lph.odb $(GRADE_ECO)/final/lph.gds $(GRADE_ECO_VIEWS) \
 	  $(GRADE_ECO)/checks/equiv/final/passed) $(GRADE_ECO_HANDOFF_SETTINGS) handoff$*
+
+# DRC of release 2.1 with the kit's extra rules, on a copy of the layout (about two hours on one core), and
+# the kit's density rules on its filled GDS, which the whole run leaves out
+.PHONY: grade-eco-drc-extra grade-eco-density
+
+grade-eco-drc-extra: $(GRADE_ECO)/final/lph.gds
+	mkdir -p build/drc_extra_120_eco1
+	cp $(GRADE_ECO)/final/lph.gds $(GRADE_ECO)/final/lph.def build/drc_extra_120_eco1/
+	sha256sum build/drc_extra_120_eco1/lph.gds
+	signoff run signoff/lph_120_eco1_extra_rules.toml --only drc -j 1 --out build/signoff/lph_120_eco1.extra_drc
+
+grade-eco-density: $(GRADE_ECO)/final/lph.gds
+	signoff run signoff/lph_120_eco1_density.toml --only drc -j 4 --out build/signoff/lph_120_eco1.density

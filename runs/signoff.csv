@@ -31,6 +31,22 @@ lph_120,setup_slack_ns,0.071037
 lph_120,synth_cells,82965
 lph_120,timed_endpoints,41422
 lph_120,wire_length_um,6.54018e+06
+lph_120_eco1,bench_latency_cycles,14
+lph_120_eco1,bench_line_cycles,1035
+lph_120_eco1,cell_area_um2,1.48504e+06
+lph_120_eco1,core_area_um2,4.69506e+06
+lph_120_eco1,die_area_um2,4.84461e+06
+lph_120_eco1,die_aspect,1.99994
+lph_120_eco1,excepted_endpoints,1542
+lph_120_eco1,exceptions,16
+lph_120_eco1,hold_slack_ns,0.092292
+lph_120_eco1,max_delays_ns,98.333
+lph_120_eco1,period_ns,8.333
+lph_120_eco1,power_mw,212.92
+lph_120_eco1,setup_slack_ns,0.064848
+lph_120_eco1,synth_cells,82965
+lph_120_eco1,timed_endpoints,41422
+lph_120_eco1,wire_length_um,6.54287e+06
 lph_array,bench_line_cycles,1035
 lph_array,cell_area_um2,52436.2
 lph_array,core_area_um2,565919

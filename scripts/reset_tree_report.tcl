@@ -87,3 +87,8 @@ set sorted [lsort -real $arrivals]
 puts [format "%s: release arrival at the reset pins %.3f to %.3f ns, spread %.3f ns" $corner \
     [lindex $sorted 0] [lindex $sorted end] [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
 report_check_types -recovery -removal -digits 3
+
+# Recovery and removal at the distribution's pins alone
+set pin_names [lmap iterm $pins { get_full_name [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] }]
+report_checks -path_delay max -to [get_pins $pin_names] -group_path_count 1 -format end -digits 3
+report_checks -path_delay min -to [get_pins $pin_names] -group_path_count 1 -format end -digits 3
