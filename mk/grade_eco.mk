@@ -153,3 +153,10 @@ grade-eco-drc-extra: $(GRADE_ECO)/final/lph.gds
 
 grade-eco-density: $(GRADE_ECO)/final/lph.gds
 	signoff run signoff/lph_120_eco1_density.toml --only drc -j 4 --out build/signoff/lph_120_eco1.density
+
+# How far release 2.1's timing views moved from release 2.0's
+.PHONY: grade-eco-compare-views
+
+grade-eco-compare-views: $(GRADE_VIEWS) $(GRADE_ECO_VIEWS)
+	@for corner in $(VIEW_CORNERS); do echo "$$corner:"; \
+	  python3 scripts/compare_views.py $(GRADE)/views/lph_$$corner.lib $(GRADE_ECO)/views/lph_$$corner.lib || exit 1; done

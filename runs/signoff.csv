@@ -75,6 +75,20 @@ lph_array_120,setup_slack_ns,0.064114
 lph_array_120,synth_cells,0
 lph_array_120,timed_endpoints,2284
 lph_array_120,wire_length_um,162360
+lph_array_120_eco1,bench_line_cycles,1035
+lph_array_120_eco1,cell_area_um2,54087.3
+lph_array_120_eco1,core_area_um2,565919
+lph_array_120_eco1,die_area_um2,1.51386e+07
+lph_array_120_eco1,excepted_endpoints,96
+lph_array_120_eco1,exceptions,14
+lph_array_120_eco1,hold_slack_ns,0.057901
+lph_array_120_eco1,max_delays_ns,98.333
+lph_array_120_eco1,period_ns,8.333
+lph_array_120_eco1,power_mw,642.259
+lph_array_120_eco1,setup_slack_ns,0.084379
+lph_array_120_eco1,synth_cells,0
+lph_array_120_eco1,timed_endpoints,2284
+lph_array_120_eco1,wire_length_um,162919
 lph_array_eco1,bench_line_cycles,1035
 lph_array_eco1,cell_area_um2,52436.2
 lph_array_eco1,core_area_um2,565919
