@@ -456,9 +456,9 @@ stage's records (run record "Release 2.1, the core reset against crosstalk") and
        no figure.
      - Medium
      - The crosstalk check runs on the array of every release. Its test controls were flagged (1.39 and
-       1.28 of the supply), so release 2.1 repairs the array's own reset and test nets with repeaters,
-       lists the new cells in its frozen check and gives the chip's top a routing rule. Clock nets are
-       listed apart as not estimated.
+       1.28 of the supply), so release 2.1 repeats the array's own reset and test nets (70 repeaters),
+       whose frozen check keeps the release's pins, placement and clock tree, and gives the chip's top a
+       routing rule. Clock nets are listed apart as not estimated.
      - ``make crosstalk`` on all eight levels; the frozen check of ``lph_array_120_eco1``; integration
        notes, section Resets and test controls
    * - R21-5

@@ -1063,7 +1063,7 @@ Three figures of skew are reported, and only the first is held to the 0.6 ns.
      - the 9,451 clock pins of its tree check (both clocks' registers and the SRAMs), by the sign-off's
        own measure, which it reports without a limit
      - 0.609 ns
-     - SKEW21
+     - 0.609 ns
 
 The release 2.0 figures come from its release build; release 2.1's from the clock tree check of its
 development build and the whole sign-off run of ``lph_120_eco1``. Release 2.1 leaves the clock tree as
@@ -1186,7 +1186,7 @@ block (run record "Release 2.1, the core reset against crosstalk").
    * - Arm repeaters, along the lane band
      - 5 × 9
      - ``sg13g2_buf_8``
-     - 21 to 671 µm, 308 µm or less but for two
+     - 21 to 671 µm, 314 µm or less on all but two nets (385 and 671 µm)
    * - Arm ends
      - 5
      - ``sg13g2_buf_16``

@@ -408,3 +408,28 @@ implementation"). Slack in ns at the slow corner at 8.333 ns.
      - 0
      - 0
      - 1,483,147
+   * - Release 2.1 ECO, other nets held by ``dont_touch`` only (run record "Release 2.1, the core reset
+       against crosstalk")
+     - ECO stage
+     - +0.023
+     - 0
+     - +0.080
+     - 0
+     - 0
+     -
+   * - Release 2.1 ECO, other nets held as fixed wiring, sites clear of their Metal1
+     - ECO stage
+     - +0.026
+     - 0
+     - +0.078
+     - 0
+     - 0
+     -
+   * - Release 2.1 ECO, ten repeaters an arm (commit e7cf48b)
+     - ECO stage
+     - +0.026
+     - 0
+     - +0.077
+     - 0
+     - 0
+     -

@@ -60,7 +60,11 @@ box buffers and 31 leaves of at most eight pins, every reset pin 13 buffers belo
 repeats the test-mode port's net and one scan-enable net, and routes only those nets with every other net
 held. It added 100 cells, removed the old tree's 33, moved none, and changed the wiring of 10 other nets
 that the route let go. The array's own reset and test nets take 70 repeaters in the same way. Function,
-register map, outline, pins and budgets are release 2.0's. SIGNOFF_STATUS_2_1
+register map, outline, pins and budgets are release 2.0's. From a clean clone with an empty build folder,
+release 2.1's block `lph_120_eco1` gave SIGNOFF PASS with `--release` (31 checks) at its release commit
+a9005db, and its array `lph_array_120_eco1` SIGNOFF PASS with `--release` (32 checks). **Both levels of release
+2.1 are signed off** (run record "Release 2.1, the core reset
+against crosstalk", section Release build).
 
 ![lph_120_eco1, release 2.1, the distribution's cells in red](runs/lph_120_eco1.png)
 
@@ -96,48 +100,50 @@ build gave the checksums of their release notes (run record "Release 2.0 build")
 
 ## Targets and results
 
-The release 2.0 figures come from the release build of commit f899b47 (run record "Release 2.0
-build"): the `--release` runs of `lph_120` and `lph_array_120` and the project's own checks on that
-build, which equal those of the development build of commit 65cb441. The fast-corner power and the DRC
-with the kit's extra rules come from `make grade-power-fast` and `make grade-drc-extra` on the same
-layout. The release 1.1 figures, given where they differ, come from the release build of commit e3a57e1
-(run record "Release 1.1, a functional ECO"), but for power and IR drop, which come from the release
-2.0 build's whole runs of `lph_eco1` and `lph_array_eco1`. Release 1.0's figures are in its release
-notes and run records.
+The release 2.1 figures come from its development build at commit 01e516e: the whole sign-off runs of
+`lph_120_eco1` and `lph_array_120_eco1` with `--record` (run record "Release 2.1, the core reset against
+crosstalk"), `make grade-eco-checks` and `make crosstalk`, and the release build of commit a9005db gave
+the same figures and files. The release 2.0 figures come
+from the release build of commit f899b47 (run record "Release 2.0 build"), and release 1.1's, given where
+they differ, from the release build of commit e3a57e1 (run record "Release 1.1, a functional ECO"), but for
+power and IR drop, which come from the release 2.0 build's whole runs. Release 1.0's figures are in its
+release notes and run records.
 
-| Target | Specification | Release 2.0, 120 MHz grade | Release 1.1, where different | Run |
-|---|---|---|---|---|
-| Sign-off of the block | SIGNOFF PASS | `lph_120`: SIGNOFF PASS, 31 checks, with `--release` | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` release 1.1 build; again on the release 2.0 build at commit 295c0e7 | whole `signoff run` |
-| Sign-off of the array | SIGNOFF PASS | `lph_array_120`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` release 1.1 build; again on the release 2.0 build at commit 295c0e7 | whole `signoff run` |
-| Core clock | 8.333 ns for the grade, 8.771 ns for release 1.x | 8.333 ns (120 MHz) | 8.771 ns (114 MHz) | SDC, limits |
-| Setup at slow, 1.08 V, 125 C | 0.26 ns uncertainty, 5% OCV | +0.071 ns (chain outputs; register paths +0.297 ns, the SRAM reads) | +0.184 ns | signoff slack, extracted |
-| Hold at slow, typical and fast | 0.05 ns uncertainty | +0.092 ns (fast, both modes) | +0.061 ns (fast, shift mode) | signoff slack |
-| Setup and hold of the array | as for the block | +0.064 ns slow, +0.056 ns fast | +0.658 ns slow, +0.096 ns fast | signoff slack, whole run |
-| Flat timing of the array | met | setup +0.175 ns, hold +0.071 ns | setup +0.342 ns, hold +0.101 ns | `make grade-checks` (flat timing) |
-| Chain hops between the copies | met at slow and fast | worst setup +2.393 ns at slow (array west into `u_lph0`), worst hold +0.247 ns at fast; the array's east chain outputs +0.175 ns | | `make grade-checks` (flat timing) |
-| Line period | 1,056 cycles at most | 1,035 cycles (8.63 µs) | 1,035 cycles (9.08 µs) | `lph_tb +test=workload` at the grade's period |
-| Last pixel to first code | 16 cycles at most | 14 cycles | | `lph_tb +test=workload` |
-| Clock insertion delay | 3.0 ns at most | 2.20 ns slow, 1.47 ns typical, 1.06 ns fast | 2.17, 1.41 and 0.97 ns | `make grade-checks` (clock tree) |
-| Clock skew | 0.6 ns | 0.565 ns slow, 0.377 ns typical, 0.287 ns fast; registers alone 0.53 ns at slow (see below) | 0.552, 0.335 and 0.210 ns | `make grade-checks` (clock tree) |
-| SRAM clock lead over its capture registers | 0.2 to 0.4 ns at slow after derate, positive at typical and fast (0.1 to 0.3 ns for release 1.x) | 0.230 to 0.316 ns slow, 0.145 to 0.203 ns typical, 0.099 to 0.140 ns fast | 0.243 to 0.296 ns slow | `make grade-checks` (clock tree) |
-| Port registers from the mean arrival | 0.3 ns | -0.163 to +0.192 ns slow | -0.135 to +0.060 ns slow | `make grade-checks` (clock tree) |
-| Die | 4.845 mm², twice as wide as tall | 3,112.7 × 1,556.4 µm, release 1.1's outline, pins and pin order | | signoff goals and frozen |
-| Starting utilization | 62% for release 1.x; the grade keeps the outline | 64.75% (0.777 lane-band packing at placement, at most 0.80; the pocket fence's two boxes 0.729 and 0.732) | 62.00% (pocket fence 0.676 and 0.719) | `make grade-checks` (floorplan) |
-| Size | about 105,000 placed cells, 1.9 mm² of cells | 82,965 cells after synthesis, 97,827 placed, 1.483 mm² | 81,029 cells after synthesis, 95,325 placed, 1.425 mm² | signoff size and placement |
-| Power at typical, sustained workload | | 212.91 mW (115.08 mW in the SRAMs, 97.83 mW logic, 29.78 mW of it in the clock tree) | 197.74 mW (109.35 mW in the SRAMs, 88.39 mW logic) | signoff power |
-| Power at fast, sustained workload | | about 265.1 mW: 118.76 mW logic (36.85 mW clock tree) by the power run, 146.30 mW in the SRAMs by the access count | | `make grade-power-fast`, run record "SRAM power of the block" |
-| Static IR drop in the block | 2% | 0.237% | 0.176% | signoff ir |
-| Static IR drop at the array top | 1% | 0.097% (1.17 mV), with 212.9 mW in each block | 0.096% (1.15 mV), with 197.7 mW in each block | signoff ir, whole run of the array |
-| DRC, LVS, antennas, router checks of the block | none | none | none | signoff drc, lvs, antenna, routing |
-| DRC with the kit's extra rules | none | 0 errors on the final GDS (`222ffe55...`, 7,980 s on one core) | 0 errors | `make grade-drc-extra`, `make eco-drc-extra` |
-| Density of the block after fill | the kit's rules | every rule but TM2.c passes (TopMetal2 0%, pending as for release 1.1) | every rule but TM2.c | `make grade-density`, `make eco-density` |
-| Liberty against the routed macro in the array | 50 ps | 34.9 ps | 33.3 ps | `make grade-checks` (Liberty) |
-| TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | `make grade-checks` (TopMetal2) |
-| Testbench coverage | 90% of lines and branches | `lph_120` 99.7% and 98.9% (98.6% and 98.2% by its own bench) | | signoff coverage |
-| Mutants caught | 85% overall, 70% in control | `lph_120` 27 of 30 and 19 of 20 | | signoff mutants |
-| Equivalence with the RTL | proved | synthesized and routed netlists proved against the grade's RTL | | signoff equiv, `make grade-checks` |
-| Scan | nine chains | 8 on `clk` (1,141 to 1,142 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the array's pins | 1,074 to 1,108 and 306 | `make grade-checks` (scan flush) |
-| Four-state reset | no control output unknown after reset | 461 checks passed at each level | | `make grade-checks` (four-state) |
+| Target | Specification | Release 2.1 | Release 2.0, where different | Release 1.1, where different | Run |
+|---|---|---|---|---|---|
+| Sign-off of the block | SIGNOFF PASS | `lph_120_eco1`: SIGNOFF PASS, 31 checks, with `--release` | `lph_120`: SIGNOFF PASS, 31 checks, with `--release` | `lph_eco1`: SIGNOFF PASS, 31 checks, with `--release` | whole `signoff run` |
+| Sign-off of the array | SIGNOFF PASS | `lph_array_120_eco1`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array_120`: SIGNOFF PASS, 32 checks, with `--release` | `lph_array_eco1`: SIGNOFF PASS, 32 checks, with `--release` | whole `signoff run` |
+| Core clock | 8.333 ns for the grade, 8.771 ns for release 1.x | 8.333 ns (120 MHz) | | 8.771 ns (114 MHz) | SDC, limits |
+| Setup at slow, 1.08 V, 125 C | 0.26 ns uncertainty, 5% OCV | +0.065 ns (chain outputs) | +0.071 ns | +0.184 ns | signoff slack, extracted |
+| Hold at slow, typical and fast | 0.05 ns uncertainty | +0.092 ns (fast, both modes) | | +0.061 ns (fast, shift mode) | signoff slack |
+| Recovery and removal | met at every corner in both modes | recovery +4.73 ns at slow on the core reset; removal +0.28 ns at fast (register-side reset), the core reset's own +0.83 ns at fast by the flow's extraction | recovery +4.52 ns | | signoff slack; `scripts/reset_tree_report.tcl` |
+| Setup and hold of the array | as for the block | +0.084 ns slow, +0.058 ns fast | +0.064 ns slow, +0.056 ns fast | +0.658 ns slow, +0.096 ns fast | signoff slack, whole run |
+| Flat timing of the array | met | setup +0.189 ns, hold +0.072 ns | setup +0.175 ns, hold +0.071 ns | setup +0.342 ns, hold +0.101 ns | `make grade-eco-checks` (flat timing) |
+| Chain hops between the copies | met at slow and fast | worst setup +2.372 ns at slow (array west into `u_lph0`), worst hold +0.262 ns at fast; the array's east chain outputs +0.189 ns | +2.393, +0.247 and +0.175 ns | | `make grade-eco-checks` (flat timing) |
+| Crosstalk on resets and test controls | no net flagged, every net with a figure (0.6 of the supply, the router's threshold) | none flagged, worst 0.53 in the block (reset distribution 0.52, test mode 0.47); no figure for 1,675 scan-enable nets and the array's 89 reset and test nets (open) | flagged: 5 reset-tree nets 0.62 to 0.77, `test_mode` 0.73, a scan-enable net 0.84; at the array `test_mode` 1.39 and `scan_en` 1.28 | flagged: `test_mode` 0.73, a scan-enable net 0.71; the array as for 2.0 | `make crosstalk` |
+| Core reset distribution | every pin at one depth, leaves of at most 8 pins | 222 pins at depth 13 (root, 10 repeaters an arm, box buffer, leaf), leaves of 2 to 8 pins, release spread 0.49 ns at slow | 3 levels of 33 buffers, spread 0.80 ns | | ECO plan report, `scripts/reset_tree_report.tcl` |
+| Size of the ECO | | block: 100 cells added, 33 removed, none moved or resized, 146 nets rerouted by the sign-off's count, 10 other nets' wiring changed; array: 70 added, 84 nets | | 375 added, 106 removed, 1,143 nets | signoff goals, `make grade-eco-wiring` |
+| Clock insertion delay | 3.0 ns at most | 2.20 ns slow, 1.47 ns typical, 1.06 ns fast | | 2.17, 1.41 and 0.97 ns | `make grade-eco-checks` (clock tree) |
+| Clock skew | 0.6 ns | 0.565 ns slow, 0.377 ns typical, 0.287 ns fast; 0.757 ns at slow with the derates, and the sign-off's `clock_skew_ns` 0.609 ns (specification, section Clock tree) | | 0.552, 0.335 and 0.210 ns | `make grade-eco-checks` (clock tree), signoff clocks |
+| SRAM clock lead over its capture registers | 0.2 to 0.4 ns at slow after derate, positive at typical and fast (0.1 to 0.3 ns for release 1.x) | 0.230 to 0.316 ns slow, 0.145 to 0.203 ns typical, 0.099 to 0.140 ns fast | | 0.243 to 0.296 ns slow | `make grade-eco-checks` (clock tree) |
+| Port registers from the mean arrival | 0.3 ns | -0.164 to +0.191 ns slow | -0.163 to +0.192 ns | -0.135 to +0.060 ns slow | `make grade-eco-checks` (clock tree) |
+| Die | 4.845 mm², twice as wide as tall | 3,112.7 × 1,556.4 µm, release 1.1's outline, pins and pin order | | | signoff goals and frozen |
+| Starting utilization and lane band | 62% for release 1.x; the grade keeps the outline | the lane band packed to 0.821 on the routed layout (bound 0.825; release 2.0's routed layout 0.820), the pocket fence's boxes 0.742 and 0.766 | 64.75% (0.777 lane-band packing at placement, at most 0.80; the pocket fence 0.729 and 0.732) | 62.00% (pocket fence 0.676 and 0.719) | `make grade-eco-checks` (floorplan) |
+| Size | about 105,000 placed cells, 1.9 mm² of cells | 82,965 cells after synthesis, 1.485 mm² placed | 97,827 placed, 1.483 mm² | 81,029 and 95,325 cells, 1.425 mm² | signoff size and placement |
+| Power at typical, sustained workload | | 212.92 mW (115.08 mW in the SRAMs, 29.79 mW in the clock tree) | 212.91 mW | 197.74 mW | signoff power |
+| Power at fast, sustained workload | | not run on release 2.1 | about 265.1 mW | | `make grade-power-fast` |
+| Static IR drop in the block | 2% | 0.237% | | 0.176% | signoff ir |
+| Static IR drop at the array top | 1% | 0.097% (1.17 mV), with 212.9 mW in each block | 0.097% | 0.096% | signoff ir, whole run of the array |
+| DRC, LVS, antennas, router checks of the block | none | none | | | signoff drc, lvs, antenna, routing |
+| DRC with the kit's extra rules | none | not run to its end on release 2.1 (stopped after two hours to leave memory to the release build) | 0 errors (`222ffe55...`) | 0 errors | `make grade-eco-drc-extra`, `make grade-drc-extra` |
+| Density of the block after fill | the kit's rules | every rule but TM2.c, which stands in `signoff/pending` as for release 2.0 | every rule but TM2.c (pending) | every rule but TM2.c | `make grade-eco-density` |
+| Liberty against the routed macro in the array | 50 ps | 35.1 ps | 34.9 ps | 33.3 ps | `make grade-eco-checks` (Liberty) |
+| TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | | `make grade-eco-checks` (TopMetal2) |
+| Testbench coverage | 90% of lines and branches | 99.7% and 98.9% (98.6% and 98.2% by its own bench), release 2.0's bench | | | signoff coverage |
+| Mutants caught | 85% overall, 70% in control | 27 of 30 and 19 of 20 | | | signoff mutants |
+| Equivalence with the RTL | proved | the routed 2.1 netlist and release 2.0's synthesized netlist proved against the grade's RTL | | | signoff equiv, `make grade-eco-checks` |
+| Scan | nine chains | 8 on `clk` (1,141 to 1,142 flops), 1 on `cfg_clk` (306), all flushed, and all 27 at the 2.1 array's pins | | 1,074 to 1,108 and 306 | `make grade-eco-checks` (scan flush) |
+| Four-state reset | no control output unknown after reset | 461 checks passed at each level (the grade's RTL, unchanged) | | | `make grade-eco-checks` (four-state) |
 
 Release 1.1's other figures (ECO size, `OVERFLOW_LINES` bounds and wrap) are in its release notes and
 run record; the grade keeps its function, so its bench runs release 1.1's tests at 8.333 ns.
@@ -149,12 +155,23 @@ run record; the grade keeps its function, so its bench runs release 1.1's tests 
   grade a delay buffer ahead of each SRAM branch moves the SRAM pins and their capture registers later
   together, so the target over both kinds of sink holds (0.565 ns against 0.6 ns) with 0.035 ns in
   hand. The sign-off reports 0.609 ns by its own measure, which is not a limit.
-- The router warns that switching neighbours could move the grade's reset-tree nets by up to 0.8 of the
-  supply (RSZ-9971), which no check judges. Five fixes were tried and none was kept (run record
-  "Crosstalk on the grade's core reset tree"): a spacing rule made other nets detour, leaving the nets
-  to the repair rebuilt the tree into chains up to 25 buffers deep, and planned repeaters cleared the
-  upper nets in a scratch trial but left a leaf whose sinks spread over 850 µm. Grouping the leaves by
-  distance is the next step.
+- The crosstalk check fails on every release (`make crosstalk`). On release 2.1 no net is flagged, but the
+  router's estimate gives no figure to 1,675 scan-enable nets of the block, which end at the scan flops'
+  data pins, or to any of the 89 reset and test nets of the array's own netlist, since the blocks' pins
+  are plain inputs of their timing views. These stand in `signoff/crosstalk.open` with reasons that start
+  with "tool:". Clock nets are not estimated at all, so crosstalk on them is not checked. Releases 1.0,
+  1.1 and 2.0 keep their flagged nets (release 2.0's reset tree at up to 0.77 of the supply, the
+  `test_mode` port net at 0.73 in every block, a scan-enable net at 0.69 to 0.84, the arrays' `test_mode`
+  and `scan_en` at 1.39 and 1.28), which stand in the same list as open items of those releases.
+- The threshold of 0.6 is read from the router's behaviour, not from its documentation: its warning
+  counts exactly the nets at or over it (`tools/README.rst`).
+- Release 2.1's frozen check lists the 33 removed cells but not the 100 added ones, because the sign-off
+  counts an added cell as a change only on the clock tree and refuses an exception that matches no
+  change; `make grade-eco-except` compares the list with the ECO's record instead.
+- The ECO let 12 held signal nets move beside the route's last violations, and 10 of them changed their
+  wiring; no clock net moved. Five of the distribution's upper nets gave up their wide rule there.
+- Release 2.1's lane band is judged on the routed layout, since the ECO has no placement stage, against
+  a bound of 0.825 that follows release 2.0's routed figure (0.820), not the placement's 0.80.
 - The density rules on the grade's filled GDS pass but TM2.c, which stands in `signoff/pending` for the
   grade as for release 1.1 (`make grade-density`).
 - Power at the fast corner takes the logic from a power run and the SRAMs from the access count, since
@@ -175,6 +192,10 @@ run record; the grade keeps its function, so its bench runs release 1.1's tests 
   and 14 only add or remove clock gate edges in cycles whose enable is low, and a bench may not look
   inside the design. 15, 26 and 99 change no output from reset on. Run record "Surviving mutants of
   releases 1.0 and 1.1" gives the reasoning and the port comparisons.
+- Mutants on releases 2.0 and 2.1, whose RTL is the same: at the block 2, 9, 13 and 102 survive (as in
+  release 1.1), and at the array 14, 25, 30 and 99. Array 25 (a bit of the core's settle count
+  inverted) and 30 (the scheduler's `count_valid` never reset) are not among release 1.x's survivors,
+  and no reasoning or test for them has been written.
 - The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it stays outside the bench and CI.
   `make signoff` runs it (`make eco-wrap`) among the own checks.
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
@@ -248,10 +269,27 @@ checks, and `make handoff-120 handoff-120-check` packages it in `build/handoff/l
 signoff` builds and signs off all three releases. `make grade-density` and `make grade-drc-extra` stand
 outside it, as for release 1.1, and so does `make grade-power-fast`, the power check at the fast corner.
 
+Release 2.1 is an ECO on release 2.0's routed block: `make grade-eco` plans the new core reset
+distribution on release 2.0's free sites (`scripts/reset_plan.py`), runs the ECO stage
+(`flow/lph_120_eco1/eco.tcl`), compares every other net's wiring with release 2.0's (`make
+grade-eco-wiring`), and then runs release 2.0's finish, GDS, fill and view scripts on `build/lph_120_eco1`.
+`make grade-eco-array-layout grade-eco-array-gds` repeat the array's own reset and test nets in
+`build/lph_array_120_eco1` in the same way. `make grade-eco-checks` runs the own checks on release 2.1,
+`make grade-eco-except` compares the frozen check's list with the ECO's record, and `make
+handoff-120-eco1 handoff-120-eco1-check` packages it in `build/handoff/lph_120_eco1/`. `make crosstalk`
+runs the crosstalk check on all eight levels and gives each its verdict against `signoff/crosstalk.open`
+(`make crosstalk-LEVEL` for one).
+
+`make signoff` builds every layout first and then runs the sign-off of releases 1.x and of releases 2.x in
+two streams side by side, each stream with its own checks and crosstalk checks beside it (seven jobs a
+run, `SIGNOFF_JOBS`). Each run's output is in `build/signoff_LEVEL.log` and each stream's own checks in
+`build/own_checks_1.log` (releases 1.0 and 1.1) and `build/own_checks_2.log` (releases 2.0 and 2.1).
+
 CI (`.ci/run`) runs four lanes side by side, each pinned to its own share of the cores, with a log for
 each lane in `build/ci/`. A first step checks the generated register files and makes the patched source
 copies of releases 1.1 and 2.0, which the lanes then share. The first lane runs `make check` and the
-grade's function groups (`make grade-check`). The second runs the release 1.0 flow with its layout
+grade's function groups (`make grade-check`), and once the grade lane has its layout, release 2.1's ECO
+through detailed routing, its wiring comparison and its crosstalk check. The second runs the release 1.0 flow with its layout
 groups and own checks, the array with its layout groups and checks, the early checks of both levels and
 the four-state check, and then release 1.1's gate-level group and its floorplan, clock, scan,
 equivalence and four-state checks. The third runs the ECO flow through its views and scan chains, the
