@@ -96,7 +96,9 @@ Release 1.1 leaves `rtl/` as it is: its change stands as patches in `eco/`, whic
 copy of the sources. Release 2.0 adds one patch in `grade/` on top of release 1.1's copy, made for a
 timing report (run record "Release 1.1 at the grade's period"). `rtl/`, `eco/` and release 1.x's flow
 scripts and constraints are untouched, so the 1.0 and 1.1 builds do not change, and the release 2.0
-build gave the checksums of their release notes (run record "Release 2.0 build").
+build gave the checksums of their release notes (run record "Release 2.0 build"). Release 2.1 changes no
+RTL, patch or released flow script: its ECO stages and their scripts are new files, and the release build
+of commit a9005db gave the checksums of every earlier release's notes.
 
 ## Targets and results
 
@@ -305,7 +307,10 @@ From a fresh clone of commit 65cb441 with an empty home folder, `.ci/run` passed
 (lanes of 1,422 to 1,660 s), while a whole sign-off run of the grade's array and its hand-off check ran
 on the same machine; against 3,981 s for the 20 steps run in series on commit e3a57e1. From a fresh
 clone of commit cad623e, with nothing else running, it passed all 27 steps in 1,899 s (wall time of the
-whole script, apt install included).
+whole script, apt install included). The release 2.1 steps (the ECO through detailed routing, its wiring
+comparison and its crosstalk check, 29 steps in all) were added later, and the whole script has not
+been run from a fresh clone since; each of those make targets ran in the release build of commit
+a9005db.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
