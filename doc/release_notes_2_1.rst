@@ -55,7 +55,8 @@ Sign-off
 The release commit is a9005db. A clean clone with an empty build folder built every layout of releases
 1.0, 1.1, 2.0 and 2.1 (``make signoff-layouts``, 49.8 minutes on eight threads, at commit 01e516e, whose
 successors up to the release commit change no layout input), passed every own check of all four
-releases, and ran the sign-off of each level with ``--release`` at the release commit (run record
+releases, and ran the sign-off of each level with ``--release`` at the release commit, all eight of the four
+releases giving SIGNOFF PASS (run record
 "Release 2.1, the core reset against crosstalk", section Release build). The build gave the 1.0, 1.1
 and 2.0 files of their release notes, and release 2.1's files equal those of its development build.
 

@@ -307,7 +307,7 @@ cores, and the second stream's runs started again, release 2.1's first. The stre
      - SIGNOFF PASS, 31 checks, record compared
      - releases 2.x
    * - ``lph_array_120``
-     - not finished when this record was written
+     - SIGNOFF PASS, 32 checks
      - releases 2.x
 
 Every own check of the four releases passed (``build/own_checks_1.log`` and ``build/own_checks_2.log``),

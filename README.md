@@ -62,8 +62,9 @@ held. It added 100 cells, removed the old tree's 33, moved none, and changed the
 that the route let go. The array's own reset and test nets take 70 repeaters in the same way. Function,
 register map, outline, pins and budgets are release 2.0's. From a clean clone with an empty build folder,
 release 2.1's block `lph_120_eco1` gave SIGNOFF PASS with `--release` (31 checks) at its release commit
-a9005db, and its array `lph_array_120_eco1` SIGNOFF PASS with `--release` (32 checks). **Both levels of release
-2.1 are signed off** (run record "Release 2.1, the core reset
+a9005db, and its array `lph_array_120_eco1` SIGNOFF PASS with `--release` (32 checks); the same build
+gave SIGNOFF PASS with `--release` to the six levels of releases 1.0, 1.1 and 2.0 as well. **Both
+levels of release 2.1 are signed off** (run record "Release 2.1, the core reset
 against crosstalk", section Release build).
 
 ![lph_120_eco1, release 2.1, the distribution's cells in red](runs/lph_120_eco1.png)
@@ -308,9 +309,10 @@ From a fresh clone of commit 65cb441 with an empty home folder, `.ci/run` passed
 on the same machine; against 3,981 s for the 20 steps run in series on commit e3a57e1. From a fresh
 clone of commit cad623e, with nothing else running, it passed all 27 steps in 1,899 s (wall time of the
 whole script, apt install included). The release 2.1 steps (the ECO through detailed routing, its wiring
-comparison and its crosstalk check, 29 steps in all) were added later, and the whole script has not
-been run from a fresh clone since; each of those make targets ran in the release build of commit
-a9005db.
+comparison and its crosstalk check, 29 steps in all) were added later. A run of the whole script from a
+fresh clone of commit 63b6c9c, beside the release build's last sign-off run, had passed its first 21
+steps when this was written (`make check` in 1,342 s, the grade's flow in 648 s) and had not reached the
+release 2.1 steps; each of those make targets ran in the release build of commit a9005db.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
