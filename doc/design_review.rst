@@ -66,7 +66,7 @@ names the testbench run (bench top and ``+test`` value) or the flow run that cov
      - ``lph_tb`` ``r7_framing``
    * - R8
      - A four-entry FIFO exactly matched the four-cycle credit loop, so one repeater stage would stretch
-       a readout to 1,280 cycles and the line period to 1,158.
+       a readout, and with it the line period, to 1,280 cycles.
      - Medium
      - Six entries, depth derived from the loop in the specification.
      - ``lph_tb`` ``r8_fifo`` and ``workload`` (line period)

@@ -382,7 +382,9 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a synchroniser in their own
 domain. Both clocks must run while either reset is low, and the two may be released in either order.
-The three instances share ``rst_n`` and ``cfg_rst_n`` in the array top.
+``cfg_clk`` may stop while both resets are high. Streaming goes on, and status events and counts are
+reported once ``cfg_clk`` runs again. The three instances share ``rst_n`` and ``cfg_rst_n`` in the array
+top.
 
 .. list-table:: Reset lengths
    :header-rows: 1
@@ -423,7 +425,8 @@ pins unchanged if a synchroniser is made one flop deeper.
      - A coefficient access is answered with ``reg_err``.
      - Dropped without an acknowledge.
    * - Coefficients
-     - Kept, no write is started or altered.
+     - Kept, except that a running fill stops (interface document, under Resets, Reset in
+       mid-transfer).
      - Kept.
    * - Chain outputs
      - 0 during the reset, following their inputs again two ``clk`` cycles after the release.
@@ -440,10 +443,11 @@ After power-up each instance is brought up through its own register port.
 #. Clear ``STATUS``, in which ``CORE_RESET`` may be set.
 #. Start each pixel stream with a start-of-line beat.
 
-After a later ``rst_n`` alone, the spine starts again with a start-of-line beat and discards code words
-until the next ``code_sol``. After a later ``cfg_rst_n`` alone, steps 4 and 5 are repeated. An
-instance's ``INFO.INDEX`` is valid once the instances to its west are out of reset, one ``clk`` cycle
-a hop. In ``test_mode`` the reset pins drive the flops' resets directly.
+If ``CORE_RESET`` is set before ``FILL_BUSY`` has read 0 after a ``COEF_FILL``, load the coefficients
+again. After a later ``rst_n`` alone, the spine starts again with a start-of-line beat and discards
+code words until the next ``code_sol``. After a later ``cfg_rst_n`` alone, steps 4 and 5 are repeated.
+An instance's ``INFO.INDEX`` is valid from the read that ends step 2 until the next ``rst_n``. In
+``test_mode`` the reset pins drive the flops' resets directly.
 
 The block's SDC bounds each reset pin by one ``clk`` period with the clock latency left out, and gives
 the resets no hold check, because the release is synchronised in both domains.

@@ -240,8 +240,8 @@ Pixel stream
 
 A beat is transferred at a rising ``clk`` edge at which ``pix_valid`` and ``pix_ready`` are both high.
 Once the spine raises ``pix_valid`` it holds ``pix_valid``, ``pix_sol`` and ``pix_data`` stable until
-the transfer. Beat *k* of a line carries the densities of elements 16\ *k* to 16\ *k* + 15, lane *l*
-in bits 8\ *l* + 7 to 8\ *l*.
+the transfer. Beat *k* of a line carries the densities of elements ``LANES``\ ·\ *k* to
+``LANES``\ ·\ *k* + ``LANES`` − 1, lane *l* in bits 8\ *l* + 7 to 8\ *l*.
 
 ``pix_ready`` is high unless one of these holds.
 
@@ -262,7 +262,8 @@ in bits 8\ *l* + 7 to 8\ *l*.
    * - A fill runs
      - 1,024 cycles
    * - A line closed early is being padded, or its held start-of-line beat has not yet entered
-     - Up to 1,023 cycles, plus the wait for the bank
+     - 1,025 − *c* cycles after a start of line that closes a line of *c* beats (up to 1,024), the
+       padding and the cycle in which the held beat enters, plus the wait for the bank
 
 Because ``pix_ready`` cannot see the offered beat, it is held low between lines for a busy bank
 whether the waiting beat has ``pix_sol`` set or not.
@@ -342,7 +343,8 @@ follows.
      - ``reg_ack`` high after
    * - Registers 0x0000 to 0x0009 (a ``COEF_FILL`` write excepted), unmapped addresses, and
        coefficient accesses refused because the core is in reset
-     - Edge 1
+     - Edge 1, except in one case just after ``cfg_rst_n`` rises (see Accesses during and after a
+       reset)
    * - ``COEF`` read or write, ``COEF_FILL`` write, with no fill running
      - About edge 10, at the latest edge 32
    * - The same while a fill runs
@@ -382,9 +384,8 @@ Registers
 Addresses, bit positions and reset values are in the register map of the specification. Design
 version 2 (release 1.1) adds ``OVERFLOW_LINES`` at 0x0009, whose ``COUNT`` field resets to 0, and
 reads ``VERSION`` = 0x02. In design version 1 (release 1.0) address 0x0009 is unmapped and answers
-with ``reg_err``. Everything else is the same in both versions. Parameter
-registers read back the value last written, which the core receives shortly after the write (see
-Conflicts).
+with ``reg_err``. Everything else is the same in both versions. Parameter registers read back the
+value last written, which the core receives shortly after the write (see ``INFO`` and Conflicts).
 
 .. list-table:: Register behaviour
    :header-rows: 1
@@ -412,8 +413,12 @@ Conflicts).
        ``cfg_clk`` cycles after its event
    * - ``INFO``
      - ``INDEX`` is ``chain_w_index``. ``CORE_IN_RESET`` is 1 while the register side sees the core
-       in reset. ``UPDATE_BUSY`` is 1 while a parameter set waits to be sent or is in transfer.
-       ``FILL_BUSY`` is 1 from the acknowledge of ``COEF_FILL`` until its last word is written
+       in reset. ``UPDATE_BUSY`` is 1 while a parameter set waits to be sent or is in transfer. With
+       neither side in reset, ``UPDATE_BUSY`` reads 0 at the latest 16 ``cfg_clk`` cycles after the
+       last parameter write has been acknowledged. ``FILL_BUSY`` is 1 from the acknowledge of
+       ``COEF_FILL`` until its last word is written. ``INDEX`` and ``FILL_BUSY`` are valid in every
+       read that shows ``CORE_IN_RESET`` and ``UPDATE_BUSY`` 0 after the last reset's release, until
+       ``rst_n`` falls again
    * - ``LINE_COUNT``
      - Lines scheduled since the core's reset, wrapping at 2\ :sup:`32`. It follows the core at the
        latest 16 ``cfg_clk`` cycles after each line has been scheduled
@@ -426,9 +431,9 @@ Conflicts).
      - A write starts a fill, which writes ``WORD`` to all 1,024 addresses of every coefficient SRAM,
        so every element gets the same ``lum`` and ``aging``
    * - ``COEF``
-     - Element *e* = address − 0x4000 (beat *e* / 16, lane *e* mod 16). ``LUM`` in bits 15:0,
-       ``AGING`` in bits 23:16, bits 31:24 read 0. The coefficients have no reset and are unknown
-       until written
+     - Element *e* = address − 0x4000 (beat *e* / ``LANES``, lane *e* mod ``LANES``). ``LUM`` in
+       bits 15:0, ``AGING`` in bits 23:16, bits 31:24 read 0. The coefficients have no reset and are
+       unknown until written
 
 
 Conflicts
@@ -447,15 +452,17 @@ says so.
    * - Coefficient access against the pixel stream
      - The access takes one ``clk`` cycle in which ``pix_ready`` is low. No beat is lost or
        reordered. Beats accepted before that cycle were computed with the old word, beats after it
-       with the new one. Where the cycle falls within a line is free.
+       with the new one. Where the cycle falls within a line is free. A held start-of-line beat
+       counts as accepted when it enters.
    * - ``COEF`` write to an element of the open line
      - The line uses the new word if the element's beat is accepted after the access cycle, else the
        old word (free). Only that element of that line can differ. Lines that start after the write
-       is acknowledged use the new word.
+       is acknowledged use the new word. A held start-of-line beat counts as accepted when it enters.
    * - ``COEF_FILL`` during streaming
      - ``pix_ready`` is low for the 1,024 cycles of the fill. The open line stays open, and its
        beats accepted after the fill use the fill word. Beats already accepted, and the readout, are
        not affected. A fill during padding may run beside it, and the held beat enters after the fill.
+       A held start-of-line beat counts as accepted when it enters.
    * - ``COEF`` or ``COEF_FILL`` while a fill runs
      - Waits for the fill to end, then is performed and acknowledged. A ``COEF`` write acknowledged
        after a ``COEF_FILL`` therefore always overrides the fill word.
@@ -483,8 +490,9 @@ Resets
 ======
 
 Each reset must be held low for the minimum length given in the specification (section Resets),
-with both clocks running, and the two may be released in either order. No port accepts a transfer
-while the logic behind it is in reset.
+with both clocks running, and the two may be released in either order. ``cfg_clk`` may stop while both
+resets are high. Streaming goes on, and status events and counts are reported once ``cfg_clk`` runs
+again. No port accepts a transfer while the logic behind it is in reset.
 
 Core reset alone
 ----------------
@@ -511,7 +519,7 @@ Core reset alone
      - ``chain_e_*`` are 0 during the reset and follow their inputs again two ``clk`` cycles after the
        release.
    * - Coefficients
-     - Kept. No write is started or altered by the reset.
+     - Kept, except that a running fill stops (see Reset in mid-transfer).
 
 Register side reset alone
 -------------------------
@@ -544,11 +552,11 @@ Register side reset alone
 Both resets
 -----------
 
-Every register and all core state take their reset values, and the coefficients are kept. After the
-release the core receives the register side's reset values, so ``pix_ready`` stays low until
-``ENABLE`` is written 1. ``CORE_RESET`` reads 1 if ``rst_n`` rises four or more ``cfg_clk`` periods
-after ``cfg_rst_n``, and 0 if it rises no later than ``cfg_rst_n``. In between, either value is
-allowed.
+Every register and all core state take their reset values, and the coefficients are kept, except that
+a running fill stops (see Reset in mid-transfer). After the release the core receives the register
+side's reset values, so ``pix_ready`` stays low until ``ENABLE`` is written 1. ``CORE_RESET`` reads 1
+if ``rst_n`` rises four or more ``cfg_clk`` periods after ``cfg_rst_n``, and 0 if it rises no later than
+``cfg_rst_n``. In between, either value is allowed.
 
 Reset in mid-transfer
 ---------------------
@@ -597,4 +605,7 @@ performed as usual. Every later access is performed as usual.
 
 After ``cfg_rst_n`` rises, the register side's release synchroniser holds it in reset for two more
 cycles. A ``reg_req`` raised in the first cycle after the release is sampled once that ends and is
-answered with the timing of Register port, coefficient accesses included.
+answered with the timing of Register port, coefficient accesses included. A core reset that is asserted
+when ``cfg_rst_n`` rises is seen by the register side within four ``cfg_clk`` periods of the release.
+Until then ``INFO`` may read ``CORE_IN_RESET`` 0, and a coefficient access is refused with ``reg_err``
+at edge 2.

@@ -9,10 +9,10 @@ sends the codes back to the spine grouped into strobe slots, so that no slot dra
 programmed peak current. The block is hardened once as the macro ``lph`` on IHP SG13G2, and the chip
 places three instances side by side along the spine.
 
-The core runs at 114 MHz and handles 16 elements a cycle. A line is 1,024 beats, and lines can follow
-each other every 1,030 cycles. The specification's limit is 1,056 cycles, and the engine needs one line
-per 1,100 cycles at top speed. A 120 MHz grade of the block, release 2.0, is described in
-`Speed grade: 120 MHz`_.
+The core runs at 114 MHz and handles 16 elements a cycle. A line is 1,024 beats, and the line period is
+1,035 cycles (see `Line buffers and line period`_). The specification's limit is 1,056 cycles, and the
+engine needs one line per 1,100 cycles at top speed. A 120 MHz grade of the block, release 2.0, is
+described in `Speed grade: 120 MHz`_.
 
 .. list-table:: Levels
    :header-rows: 1
@@ -304,8 +304,8 @@ comes back when the word leaves the FIFO. The loop is four cycles long.
 A FIFO of *D* entries on a loop of *L* cycles delivers at most *D* / *L* words a cycle, so one word a
 cycle needs *D* ≥ *L* = 4. The FIFO has six entries. The two extra entries cover one repeater stage on
 the read bus and one on the ``code_ready`` return, each of which lengthens the loop by one cycle. With
-only four entries, one such stage would cut the rate to 4/5, stretch a readout to 1,280 cycles and
-raise the line period to 1,158 cycles.
+only four entries, one such stage would cut the rate to 4/5 and stretch a readout, and with it the line
+period, to 1,280 cycles.
 
 
 Line buffers and line period
@@ -335,10 +335,11 @@ For a gapless line that starts at cycle 0 with ``code_ready`` high, the bank tim
    * - Bank free again
      - 2,059
 
-Line *n* + 2 uses the bank of line *n*, so two lines together need at least 2,059 cycles, and lines
-can follow each other every 1,030 cycles on average (1,029.5). That leaves 26 cycles against the
-specification's limit of 1,056. The testbench measures the steady-state spacing of first accepted
-beats in the sustained workload and reports it as ``line_cycles``.
+Line *n* + 2 uses the bank of line *n*, so two lines together need at least 2,059 cycles. Successive
+lines start 1,024 and 1,035 cycles apart in turn, 1,029.5 on average. The line period, reported as
+``line_cycles``, is the larger spacing, 1,035 cycles, which leaves 21 cycles against the
+specification's limit of 1,056. The testbench takes the largest spacing of first accepted beats in the
+sustained workload as ``line_cycles``.
 
 
 Register port and crossings
@@ -430,7 +431,7 @@ into the pixel address. The same reasoning keeps the register side's coefficient
      - Cleared, lines in flight are dropped
      - Unchanged, streaming goes on
    * - Coefficient banks and line buffers
-     - Contents kept, no write is started or altered
+     - Contents kept, except that a running fill stops
      - Contents kept
    * - Core parameter set
      - Cleared, ``pix_ready`` low until a set has been received
@@ -454,10 +455,11 @@ on it. The core sends no status event and no line count until it has received a 
 the last reset of either side, which shows that the register side listens again. Both resets together
 give the reset state of both columns, and the parameters then sent are the reset values.
 
-Both clocks must run while either reset is asserted. Each reset must be held low for at least eight
-``cfg_clk`` periods (320 ns, 37 ``clk`` periods). The longest chain that a reset has to pass is the
-register side noticing a core reset. The table counts it from the assertion of ``rst_n``, with every
-wait taken at its worst phase.
+Both clocks must run while either reset is asserted. ``cfg_clk`` may stop while both resets are high.
+Streaming goes on, and status events and counts are reported once ``cfg_clk`` runs again. Each reset
+must be held low for at least eight ``cfg_clk`` periods (320 ns, 37 ``clk`` periods). The longest chain
+that a reset has to pass is the register side noticing a core reset. The table counts it from the
+assertion of ``rst_n``, with every wait taken at its worst phase.
 
 .. list-table:: Reset length, core reset seen by the register side
    :header-rows: 1
@@ -809,6 +811,9 @@ elaboration.
    * - Elements per instance
      - 16,384
      - 8,192
+   * - Element in lane *l* of beat *k*
+     - 16\ *k* + *l*
+     - 8\ *k* + *l*
    * - Beats per block, blocks per line
      - 8, 128
      - 16, 64

@@ -87,7 +87,7 @@ reason = "each side sees the other side's reset through a synchroniser, so that 
 scheme = "synchroniser"
 from = ["chain_w_index"]
 to = ["u_cfg_regs.u_level_sync.meta"]
-reason = "the instance index is a static strap from the west neighbour, read back in INFO through a synchroniser"
+reason = "the instance index is the west neighbour's chain register, which changes only in the clk cycles around a core reset; it is read into INFO through a synchroniser, and INFO holds it valid only from the read with UPDATE_BUSY 0 after the release"
 
 # Held payloads
 [[crossing]]

@@ -46,7 +46,7 @@ reason = "both resets go straight to the blocks' reset pins, and each block rele
 [[crossing]]
 scheme = "static"
 from = ["u_lph0.chain_e_index", "u_lph1.chain_e_index"]
-reason = "the instance index settles one cycle a hop after reset and then stays, and each block reads it into cfg_clk through a synchroniser"
+reason = "each block's instance index is its west neighbour's chain register, which changes only in the clk cycles around a core reset; each block reads it into cfg_clk through a synchroniser, and its INFO holds it valid only from the read with UPDATE_BUSY 0 after the release"
 
 [[crossing]]
 scheme = "other"
