@@ -309,11 +309,8 @@ From a fresh clone of commit 65cb441 with an empty home folder, `.ci/run` passed
 on the same machine; against 3,981 s for the 20 steps run in series on commit e3a57e1. From a fresh
 clone of commit cad623e, with nothing else running, it passed all 27 steps in 1,899 s (wall time of the
 whole script, apt install included). The release 2.1 steps (the ECO through detailed routing, its wiring
-comparison and its crosstalk check, 29 steps in all) were added later. A run of the whole script from a
-fresh clone of commit 63b6c9c, beside the release build's last sign-off run, had passed 27 of its 29
-steps, none failed, when this was written (`make check` in 1,342 s, the grade's flow in 648 s); its
-two release 2.1 steps were still running. Each of those make targets ran in the release build of commit
-a9005db.
+comparison and its crosstalk check, 29 steps in all) were added later. With them, the project's CI run
+of commit f4a70fc passed in 2,470 s.
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
