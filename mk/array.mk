@@ -38,7 +38,7 @@ array: array-gds array-picture
 # tools need.
 array-synth: $(ARRAY_BUILD)/synth/$(ARRAY).v
 
-$(ARRAY_BUILD)/synth/inputs.sha: FORCE
+$(ARRAY_BUILD)/synth/inputs.sha: FORCE $(LPH_LEF) $(LPH_LIBS)
 	$(call stamp,$(ARRAY_RTL) $(ARRAY_SDC_FUNC) $(LPH_VIEWS)/lph_slow.lib tools/array.mk,$(SYNTH_VERSION) $(ARRAY_THREADS))
 
 $(ARRAY_BUILD)/synth/$(ARRAY).v: $(ARRAY_BUILD)/synth/inputs.sha
