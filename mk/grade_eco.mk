@@ -154,6 +154,12 @@ grade-eco-drc-extra: $(GRADE_ECO)/final/lph.gds
 grade-eco-density: $(GRADE_ECO)/final/lph.gds
 	signoff run signoff/lph_120_eco1_density.toml --only drc -j 4 --out build/signoff/lph_120_eco1.density
 
+# Power of release 2.1 at the fast corner, from its routed layout and the whole run's workload window
+.PHONY: grade-eco-power-fast
+
+grade-eco-power-fast: $(GRADE_ECO)/final/lph.def $(GRADE_ECO)/final/lph.gds
+	signoff run signoff/lph_120_eco1_power_fast.toml --only power -j 4 --out build/signoff/lph_120_eco1.power_fast
+
 # How far release 2.1's timing views moved from release 2.0's
 .PHONY: grade-eco-compare-views
 
