@@ -104,6 +104,35 @@ Reasoning
 
 The mutants check's own proofs of 15, 26 and 99 stopped at their time limit without a verdict.
 
+The grade's array (releases 2.0 and 2.1)
+----------------------------------------
+
+Releases 2.0 and 2.1 share the grade's RTL. The function groups of the release 2.1 array ran on six
+threads on the unchanged sources::
+
+    signoff run signoff/lph_array_120_eco1.toml --only design,bench,mutants -v -j 6 --out build/signoff/mut_array_120_eco1
+
+It ended with ``SIGNOFF PARTIAL`` and passed ``design``, ``bench`` and ``mutants`` (27 of 30, 90%, one
+more proved equivalent; 19 of 20 in control, 95%; 7 min 18 s) with survivors 14, 25, 30 and 99, the
+same as the release builds of 2.0 and 2.1.
+
+- 14 and 99 are the changes of release 1.x's array 14 and 99 above (the test enable of a lane clock
+  gate, the enable of ``count_block``), with the same reasoning.
+- 25 is release 1.x's array 26, drawn in ``u_lph1``: bit 2 of ``settle_count`` inverted at the
+  subtractor in ``lph_core_ctrl``, with the same reasoning (4, 7, 2, 5, 0 instead of 4, 3, 2, 1, 0).
+- 30 leaves ``count_valid`` of ``u_lph2``'s scheduler without its reset, so it keeps loading
+  ``sum_valid && sum_block_end`` in reset. ``sum_valid`` is reset, so ``count_valid`` is 0 from the
+  first ``clk`` edge in reset on, and the specification has both clocks run through a reset of at
+  least 37 ``clk`` periods, so it is 0 at the release as without the mutant. It can differ only up to
+  that first edge, where it can load the scheduler's registers that have no reset: ``slot_sum``,
+  ``line_head_block`` and ``line_head_slot``, and the ``link_*`` data. The registers that decide on
+  them are reset (``slot_used``, ``line_ready``, ``link_valid``, ``line_overflow`` and the events), so
+  nothing acts on the loaded values, and each is written again before it is read: the first block
+  after the release is block 0 of a line, so ``slot_base`` is 0 and ``line_head_*`` are loaded, and
+  ``link_*`` are read only with ``link_valid``. No output changes from a reset on.
+
+No port comparison was run for 25 and 30, and no bench run was added.
+
 Not done
 --------
 

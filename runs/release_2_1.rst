@@ -325,4 +325,5 @@ Not run or not checked
   reset and test nets.
 - DRC with the kit's extra rules on release 2.1's GDS did not run to its end (stopped after two hours).
 - Power at the fast corner was not run on release 2.1.
-- The surviving mutants of the grade's array (25 and 30 among them) have no written reasoning or test.
+- The surviving mutants of the grade's array (14, 25, 30 and 99) have reasoning (run record "Surviving
+  mutants of releases 1.0 and 1.1", section The grade's array) but no test and no port comparison.

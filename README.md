@@ -196,9 +196,12 @@ run record; the grade keeps its function, so its bench runs release 1.1's tests 
   inside the design. 15, 26 and 99 change no output from reset on. Run record "Surviving mutants of
   releases 1.0 and 1.1" gives the reasoning and the port comparisons.
 - Mutants on releases 2.0 and 2.1, whose RTL is the same: at the block 2, 9, 13 and 102 survive (as in
-  release 1.1), and at the array 14, 25, 30 and 99. Array 25 (a bit of the core's settle count
-  inverted) and 30 (the scheduler's `count_valid` never reset) are not among release 1.x's survivors,
-  and no reasoning or test for them has been written.
+  release 1.1), and at the array 14, 25, 30 and 99. 14 and 99 are release 1.x's array 14 and 99, and 25
+  (a bit of the core's settle count inverted) is its array 26. 30 (the scheduler's `count_valid` left
+  without its reset) is 0 from the first `clk` edge of a reset on, and the registers it could load
+  before that are written again before they are read. None changes an output from reset on; run
+  record "Surviving mutants of releases 1.0 and 1.1", section The grade's array, gives the reasoning,
+  without port comparisons for 25 and 30.
 - The wrap run of `OVERFLOW_LINES` takes 32 minutes on one core, so it stays outside the bench and CI.
   `make signoff` runs it (`make eco-wrap`) among the own checks.
 - The whole runs check DRC without the kit's extra rules above 10,000 cells. `make drc-extra` and `make
