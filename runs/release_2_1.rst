@@ -318,12 +318,32 @@ them, and release 2.1's GDS ``10686937...``, DEF ``1a1e683e...``, netlist ``2a17
 array files. ``make handoff-120-eco1 handoff-120-eco1-check`` read the package back with every slack
 equal to the sign-off run's.
 
+After the release
+-----------------
+
+A later build from an empty build folder, made while the commits after the release commit changed only
+documents, the README and crossing reasons (f4a70fc to e8d2763), gave release 2.1's GDS
+``10686937...``, DEF ``1a1e683e...`` and netlist ``2a173526...`` again. On it:
+
+- ``make grade-eco-drc-extra`` ran the kit's extra rules on one core on a copy of that GDS::
+
+      PASS  drc          3 of 3 items passed, 6257 s
+
+  The SRAMs are black boxes in this deck as in every run, and density was not checked (``make
+  grade-eco-density`` covers it).
+- ``make grade-eco-power-fast`` ran the power check alone at ``fast_1p32V_m40C`` on the same layout and
+  workload window: 266.14 mW, of which 147.37 mW in the SRAMs and 118.77 mW in the logic (36.87 mW in
+  the clock tree). The SRAM figure holds the typical corner's added 1.05 mW an SRAM; with the count of
+  the workload's accesses priced at the kit's fast energy, 146.30 mW (run record "SRAM power of the
+  block"), one instance draws about 265.1 mW, 200.8 mA at 1.32 V, as release 2.0.
+- ``make crosstalk-lph_120_eco1`` and ``make crosstalk-lph_array_120_eco1`` gave the reports of the
+  release build again (block: 1,675 scan-enable nets without a figure, none flagged; array: none of its
+  89 reset and test nets with a figure), with the router unchanged.
+
 Not run or not checked
 ----------------------
 
 - The scan-enable nets without a figure are not judged for crosstalk, in any release, nor the arrays'
   reset and test nets.
-- DRC with the kit's extra rules on release 2.1's GDS did not run to its end (stopped after two hours).
-- Power at the fast corner was not run on release 2.1.
 - The surviving mutants of the grade's array (14, 25, 30 and 99) have reasoning (run record "Surviving
   mutants of releases 1.0 and 1.1", section The grade's array) but no test and no port comparison.

@@ -134,11 +134,11 @@ release notes and run records.
 | Starting utilization and lane band | 62% for release 1.x; the grade keeps the outline | the lane band packed to 0.821 on the routed layout (bound 0.825; release 2.0's routed layout 0.820), the pocket fence's boxes 0.742 and 0.766 | 64.75% (0.777 lane-band packing at placement, at most 0.80; the pocket fence 0.729 and 0.732) | 62.00% (pocket fence 0.676 and 0.719) | `make grade-eco-checks` (floorplan) |
 | Size | about 105,000 placed cells, 1.9 mm² of cells | 82,965 cells after synthesis, 1.485 mm² placed | 97,827 placed, 1.483 mm² | 81,029 and 95,325 cells, 1.425 mm² | signoff size and placement |
 | Power at typical, sustained workload | | 212.92 mW (115.08 mW in the SRAMs, 29.79 mW in the clock tree) | 212.91 mW | 197.74 mW | signoff power |
-| Power at fast, sustained workload | | not run on release 2.1 | about 265.1 mW | | `make grade-power-fast` |
+| Power at fast, sustained workload | | about 265.1 mW (118.77 mW in the logic from a power run, 146.30 mW in the SRAMs by the access count) | about 265.1 mW | | `make grade-eco-power-fast`, `make grade-power-fast` |
 | Static IR drop in the block | 2% | 0.237% | | 0.176% | signoff ir |
 | Static IR drop at the array top | 1% | 0.097% (1.17 mV), with 212.9 mW in each block | 0.097% | 0.096% | signoff ir, whole run of the array |
 | DRC, LVS, antennas, router checks of the block | none | none | | | signoff drc, lvs, antenna, routing |
-| DRC with the kit's extra rules | none | not run to its end on release 2.1 (stopped after two hours to leave memory to the release build) | 0 errors (`222ffe55...`) | 0 errors | `make grade-eco-drc-extra`, `make grade-drc-extra` |
+| DRC with the kit's extra rules | none | 0 errors (`10686937...`) | 0 errors (`222ffe55...`) | 0 errors | `make grade-eco-drc-extra`, `make grade-drc-extra` |
 | Density of the block after fill | the kit's rules | every rule but TM2.c, which stands in `signoff/pending` as for release 2.0 | every rule but TM2.c (pending) | every rule but TM2.c | `make grade-eco-density` |
 | Liberty against the routed macro in the array | 50 ps | 35.1 ps | 34.9 ps | 33.3 ps | `make grade-eco-checks` (Liberty) |
 | TopMetal2 spacing at the array top | 5 µm beside wide lines | passed (TM2.bR) | | | `make grade-eco-checks` (TopMetal2) |
@@ -282,7 +282,9 @@ grade-eco-wiring`), and then runs release 2.0's finish, GDS, fill and view scrip
 `make grade-eco-array-layout grade-eco-array-gds` repeat the array's own reset and test nets in
 `build/lph_array_120_eco1` in the same way. `make grade-eco-checks` runs the own checks on release 2.1,
 `make grade-eco-except` compares the frozen check's list with the ECO's record, and `make
-handoff-120-eco1 handoff-120-eco1-check` packages it in `build/handoff/lph_120_eco1/`. `make crosstalk`
+handoff-120-eco1 handoff-120-eco1-check` packages it in `build/handoff/lph_120_eco1/`. `make
+grade-eco-density`, `make grade-eco-drc-extra` and `make grade-eco-power-fast` stand outside `make
+signoff`, as for release 2.0. `make crosstalk`
 runs the crosstalk check on all eight levels and gives each its verdict against `signoff/crosstalk.open`
 (`make crosstalk-LEVEL` for one).
 
