@@ -315,7 +315,8 @@ on the same machine; against 3,981 s for the 20 steps run in series on commit e3
 clone of commit cad623e, with nothing else running, it passed all 27 steps in 1,899 s (wall time of the
 whole script, apt install included). The release 2.1 steps (the ECO through detailed routing, its wiring
 comparison and its crosstalk check, 29 steps in all) were added later. With them, the project's CI run
-of commit f4a70fc passed in 2,470 s.
+of commit f4a70fc passed in 2,470 s, and from a fresh clone of commit 59bc8fb with an empty home folder,
+with nothing else running, `.ci/run` passed all 29 steps in 1,810 s (lanes of 1,262 to 1,798 s).
 
 Which tool runs each step, with its version, is in `tools/README.rst`.
 
