@@ -436,18 +436,25 @@ After power-up each instance is brought up through its own register port.
 
 #. Hold both resets low for the minimum time, then release them.
 #. Wait until ``INFO.CORE_IN_RESET`` and ``INFO.UPDATE_BUSY`` read 0.
-#. Load the coefficients, for example a ``COEF_FILL`` with a default word followed by ``COEF`` writes
-   for the elements that differ. The writes wait for the fill by themselves.
+#. Clear ``STATUS``, in which ``CORE_RESET`` may be set. Then load the coefficients, for example a
+   ``COEF_FILL`` with a default word followed by ``COEF`` writes for the elements that differ. The
+   writes wait for the fill by themselves.
 #. Write ``PEAK_LIMIT``, ``USAGE``, ``EXPOSURE`` and ``CTRL`` with ``ENABLE`` = 1, and wait for
    ``UPDATE_BUSY`` = 0.
-#. Clear ``STATUS``, in which ``CORE_RESET`` may be set.
+#. Wait until ``INFO.FILL_BUSY`` reads 0, then read ``STATUS``. If ``CORE_RESET`` is set, go back to
+   step 2. Otherwise clear ``STATUS``.
 #. Start each pixel stream with a start-of-line beat.
 
-If ``CORE_RESET`` is set before ``FILL_BUSY`` has read 0 after a ``COEF_FILL``, load the coefficients
-again. After a later ``rst_n`` alone, the spine starts again with a start-of-line beat and discards
-code words until the next ``code_sol``. After a later ``cfg_rst_n`` alone, steps 4 and 5 are repeated.
-An instance's ``INFO.INDEX`` is valid from the read that ends step 2 until the next ``rst_n``. In
-``test_mode`` the reset pins drive the flops' resets directly.
+A core reset stops a running fill. Clear ``STATUS`` before every ``COEF_FILL``, and if ``CORE_RESET``
+reads 1 once ``FILL_BUSY`` has read 0, load the coefficients again. The ``STATUS`` read may directly
+follow that ``INFO`` read. A register-side reset clears ``STATUS`` as well, so if ``cfg_rst_n`` falls
+between the ``COEF_FILL`` and the ``STATUS`` read and ``rst_n`` falls during the fill, load the
+coefficients again whatever ``CORE_RESET`` reads. After a later ``rst_n`` alone, the spine starts again
+with a start-of-line beat and discards code words until the next ``code_sol``. After a later
+``cfg_rst_n`` alone, steps 4 and 5 are repeated. An instance's ``INFO.INDEX`` is valid from the read
+that ends step 2 until the next reset of either side, and after a later reset from the first read after
+its release that shows ``CORE_IN_RESET`` and ``UPDATE_BUSY`` 0. In ``test_mode`` the reset pins drive
+the flops' resets directly.
 
 The block's SDC bounds each reset pin by one ``clk`` period with the clock latency left out, and gives
 the resets no hold check, because the release is synchronised in both domains.
